@@ -1,0 +1,165 @@
+=========================
+Bottrop-CLU design review
+=========================
+
+The plan was reviewed before any design work. Independent readings received the requirements and
+the plan and nothing else, and each hunted one kind of failure across the whole design: ordinary
+operation (two readings, one of which also ran trial syntheses of the loop units), limits, errors
+and mode changes, and the budgets. Each reading worked concrete cases through the plan step by
+step and reported only faults that it could show with a failing case. Every finding was then
+checked against the plan and the kit files, and the plan was changed wherever a fix is listed.
+The schedule's overlaps, the word widths, the macro area, the smallest outline, the pin counts and
+the crossbar's routing on M4 to M6 were recomputed and held. Later work that changes the
+architecture goes through the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - At the boundary only the bins and accumulators that received an update were reloaded. A bin
+       seeded in one crossing that gets no cell in the next keeps its old sum, seeds again, and its
+       accumulator sends the old sums once more, even after an empty crossing.
+     - high
+     - Every bin and every accumulator loads at its boundary, zero where nothing arrived, whatever
+       the lanes carry. Their clock gates are enabled in that cycle.
+     - bench run ``boundaries`` (full crossing, then a partial one that leaves the old seed bins
+       empty, then an empty one)
+   * - R2
+     - The running-sum loops held the broadcast across the histogram band, a 6-input masked
+       carry-save tree and a 20-bit adder in one cycle, about 1.05 to 1.10 ns at SS with LVT
+       against about 0.97 ns available. SLVT on every bit slice would need about 38,000 cells,
+       far over the 28 % cap.
+     - high
+     - Lane updates are registered again beside each group of bins or accumulators and summed in
+       a stage of their own, so each loop is one add and one load. The added flip-flops are
+       counted before the outline is fixed.
+     - placed timing at SS with scan flip-flops, clock gates, OCV and uncertainty, worst loop
+       paths in ``runs/placement.rst``
+   * - R3
+     - Reset synchronisers with asynchronous assertion need ``DFFASRHQNx1``, the kit's only flop
+       with an asynchronous clear. It exists at drive 1 alone, which the late kit update bans, so
+       the ECO could not remove it without changing the function.
+     - high
+     - Both reset synchronisers are plain flip-flops, asserted and released synchronously, as the
+       synchronous-reset requirement allows.
+     - the ECO's banned-cell check on the frozen netlist, bench runs ``core_reset`` and
+       ``apb_reset``
+   * - R4
+     - A one-cycle core reset during an APB write cleared the core's side of the handshake while
+       the request stayed high. The write was then performed twice and ended without error, or a
+       read returned bits of two different words.
+     - high
+     - After a core reset the core acts only once it has seen the request low. A request pending
+       across the reset ends with an error and no effect, and the held read data survives the
+       reset.
+     - bench runs ``core_reset`` (reset in the middle of a write and of a read, access in the
+       first cycle after release) and ``apb_reset``
+   * - R5
+     - The plan made seeds of bins at or over the threshold, where the requirements say over.
+       With the threshold's reset value of 0, all 96 bins passed and bins 0 to 15 took every
+       seed number.
+     - high
+     - The compare is strictly greater. The threshold resets to 0xFFFFF, and with every lane
+       disabled after reset nothing is seeded.
+     - bench runs ``datapath_corners`` (bin exactly at the threshold) and ``core_reset`` (first
+       crossings after reset)
+   * - R6
+     - A 12-bit byte address reaches 1,024 words, but the geometry is 3,072 32-bit words (3,584
+       at seven lanes), and the geometry RAM has no write mask.
+     - medium
+     - An indirect window with an auto-incrementing lane and cell index and two data registers.
+       Writing the high half commits the 64-bit word, and reading the low half fetches it.
+     - bench run ``geometry_window`` (every lane loaded and read back in full)
+   * - R7
+     - A geometry access to an enabled lane waited for an acknowledge that never came, and the
+       APB bus hung.
+     - medium
+     - Such an access ends at once with ``apb_pslverr`` and has no effect.
+     - bench run ``geometry_window``
+   * - R8
+     - Changing one cell's mask bit takes its lane out for 12 to 16 crossings, because the mask
+       sits in the single-port geometry RAM, which is read every cycle at full load.
+     - medium
+     - None. The requirements put the mask bit in the geometry word, and masks are normally
+       loaded before a run. The interface states the outage.
+     - bench run ``geometry_window``
+   * - R9
+     - The output window (cycles 63 to 78) straddled a crossing boundary, so the latency was not
+       a whole number of crossings, against the reference convention.
+     - medium
+     - The window opens exactly three crossings after the frame began, in cycle 75, and ends in
+       cycle 90. Stages added for timing are paid for in the seed gap.
+     - every bench run checks ``cluster_first`` in cycle 75, and ``workload`` reports the
+       latency figure
+   * - R10
+     - A spurious ``lane_bx_start`` in mid-frame restarted the frame timer, dropped five words and
+       let two crossings drive one output window. A stuck or missing pulse was undefined.
+     - medium
+     - The frame timer runs free modulo 25 once the first pulse after a core reset has set its
+       phase. A pulse at any other position is counted and ignored, and a missing pulse changes
+       nothing.
+     - bench run ``bx_start_faults`` (spurious, missing and stuck pulses)
+   * - R11
+     - The band between the tile rows offers about 5,600 um2 for about 3,000 um2 of histogram
+       cells before scan, repair and R2's registers, so it would be the densest region. A
+       threshold compare in the seed finder would pull 1,920 bin wires out of the band.
+     - medium
+     - The histogram extends east beyond the tiles, and the compare is done inside it, so only
+       96 flags leave.
+     - placement density map and global-route congestion map in ``runs/placement.rst``
+   * - R12
+     - Nothing carried a crossing's seeds to its output window, and the seed map is replaced
+       before the clusters leave. With 3 seeds in one crossing and 10 in the next, the first
+       would send 10 valid clusters, 7 of them empty. Taking valid from "the accumulator was
+       updated" fails when a seed's own cells join a nearer seed.
+     - medium
+     - A 16-bit seed-valid vector travels with the crossing into the accumulators and the output
+       bank. A seed without cells still sends its zero cluster.
+     - bench run ``boundaries`` (back-to-back crossings with 3, 10 and 0 seeds, ``cluster_valid``
+       checked in every slot)
+   * - R13
+     - The seed-map hand-over had no slack. A register added after the buffer read moves the
+       lookups one cycle later, and a crossing's last word would then read the next crossing's
+       map.
+     - medium
+     - A rule is fixed instead of a cycle number. The next map replaces the current one at the
+       end of the cycle of the current crossing's last lookup, and a stage added on one side
+       moves the other.
+     - bench run ``boundaries`` (full-load crossing whose map differs from the next one's, last
+       word of every lane checked)
+   * - R14
+     - A candidate bin of 96 or above, as an edge cell with fewer than three neighbouring bins
+       has, indexed past the 96-entry seed map and returned an unknown value.
+     - medium
+     - Bins 96 to 127 mean no candidate and look up as invalid. A word without a usable
+       candidate joins no cluster and is counted.
+     - bench run ``datapath_corners`` (geometry with unused candidates)
+   * - R15
+     - Trial syntheses of the two loop units in their plain form, with every bin and accumulator
+       summing all masked lane updates, gave the histogram 44,277 cells (4,967 um2 with a 20-bit
+       observation mux) and the accumulators 32,069 cells (3,637 um2), against 25,000 and 13,000
+       planned. After repair both loops still missed by 7 ps and 17 ps with ideal clocks,
+       non-scan flip-flops and estimated wires.
+     - high
+     - A combine stage comes first. Each lane sums the energies of all lanes that share its bin
+       or seed, and only the lowest such lane keeps the update, so LANES adder trees serve every
+       bin and accumulator. Trial synthesis of the whole design then sets LANES, and the outline
+       follows from the measured cell area.
+     - cell counts of each unit in ``runs/trial_synthesis.rst``, placed timing of both loops in
+       ``runs/placement.rst``
+
+Smaller points were taken into the plan without a finding of their own. Counters saturate,
+because up to LANES events can arrive in one cycle. The accumulators of E times x and E times y
+are wider than the output fields, and the output bank saturates and counts. Every crossing
+carries the threshold and lane enables sampled at its start (bench run ``config_mid_traffic``).
+The output window is 16 cycles, and the buffer holds 38 live entries. The power mesh reaches the
+grid through via stacks off the reserved M7 tracks, with a closer strap pitch over the buffer
+RAMs. The specification also settles the reading of the ban on SLVT AND-OR-invert cells and the
+edge from which each port accepts traffic after a reset. The counters and saturation are covered
+by ``datapath_corners``.
