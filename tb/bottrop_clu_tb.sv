@@ -35,6 +35,8 @@ module bottrop_clu_tb;
   localparam byte OP_READ_ID = 13;
   localparam byte OP_NOTE = 14;
   localparam byte OP_APB_RESET_READ = 15;
+  localparam byte OP_TEST_MODE = 16;
+  localparam byte OP_READ_UNLIKE = 17;
   localparam byte OP_END = 8'hFF;
 
   // Ports
@@ -572,7 +574,7 @@ module bottrop_clu_tb;
     end
 
     case (kind)
-      OP_WRITE, OP_READ, OP_READ_COUNTER, OP_READ_ID: begin
+      OP_WRITE, OP_READ, OP_READ_COUNTER, OP_READ_ID, OP_READ_UNLIKE: begin
         logic write;
         write = kind == OP_WRITE;
         if (write && parameter_value != 0)
@@ -581,7 +583,7 @@ module bottrop_clu_tb;
         apb_complete(read_data, error_response);
         if (write && parameter_value != 0)
           group_done[parameter_value] = cycle;
-        if (error_response != flags[0])
+        if (!flags[2] && error_response != flags[0])
           fail($sformatf("%s of %03h ended with PSLVERR %0d, expected %0d", access_name(write), address,
                          error_response, flags[0]));
         if ((write || error_response) && read_data != 0)
@@ -590,6 +592,9 @@ module bottrop_clu_tb;
           counter_value[address[4:2]] = 0;
         if (kind == OP_READ && ((read_data ^ expect_data) & mask) != 0)
           fail($sformatf("read of %03h returned %08h, expected %08h", address, read_data, expect_data));
+        if (kind == OP_READ_UNLIKE && ((read_data ^ expect_data) & mask) == 0)
+          fail($sformatf("read of %03h returned %08h, a half that test mode must not have fetched", address,
+                         read_data));
         if (kind == OP_READ_COUNTER && read_data != counter_value[data])
           fail($sformatf("counter at %03h reads %0d, expected %0d", address, read_data, counter_value[data]));
         if (kind == OP_READ_ID) begin
@@ -613,6 +618,12 @@ module bottrop_clu_tb;
 
       OP_WAIT_PCLK:
         repeat (data) @(negedge pclk);
+
+      OP_TEST_MODE: begin
+        @(negedge clk);
+        test_mode = data[0];
+        repeat (4) @(negedge pclk);
+      end
 
       OP_CORE_RESET_WRITE, OP_CORE_RESET_READ: begin
         $display("%0.3f ns: core reset of %0d cycles %0.1f ns into the %s of %03h", $realtime, parameter_value,

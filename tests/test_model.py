@@ -155,3 +155,13 @@ def test_geometry_window_rules():
     assert registers.read(GEOM_LOW) == (0, 1) and registers.read(GEOM_INDEX) == ((2 << 8) | 1, 0)
     registers.write(GEOM_INDEX, 6 << 8)
     assert registers.write(GEOM_LOW, 1) == (1, None)
+
+
+def test_lanes_sharing_a_bin_in_one_cycle():
+    geometry = [{0: Geometry(0, 0, 0, ((30, 0), (96, 0), (96, 0))).encode()} for _ in range(3)]
+    at = [[make_word(0, 63, 3)], [make_word(0, 0, 0)], [make_word(0, 63, 0), make_word(0, 1, 0)]]
+    result = process_crossing(at, geometry, Config(4096, 0b111))
+    assert result.histogram[30] == 4096 and result.seeds == []
+    over = [[make_word(0, 63, 3)], [make_word(0, 1, 0)], [make_word(0, 63, 0), make_word(0, 1, 0)]]
+    result = process_crossing(over, geometry, Config(4096, 0b111))
+    assert result.seeds == [30] and fields(result.slots[0][1]) == (4097, 0, 0)

@@ -34,13 +34,16 @@ OP_APB_RESET_PULSE = 12
 OP_READ_ID = 13
 OP_NOTE = 14
 OP_APB_RESET_READ = 15
+OP_TEST_MODE = 16
+OP_READ_UNLIKE = 17
 OP_END = 255
 
 FLAG_ERROR = 1
 FLAG_AFTER_RESET_RISE = 2
+FLAG_ANY_RESPONSE = 4
 
 ACCESSES = (OP_WRITE, OP_READ, OP_READ_COUNTER, OP_CORE_RESET_WRITE, OP_CORE_RESET_READ,
-            OP_APB_RESET_WRITE, OP_APB_RESET_READ, OP_READ_ID)
+            OP_APB_RESET_WRITE, OP_APB_RESET_READ, OP_READ_ID, OP_READ_UNLIKE)
 
 # Budget of one APB access in core cycles, for deadlines and the watchdog
 ACCESS_CYCLES = 120
@@ -65,6 +68,16 @@ def energy_fields(energy):
         if mantissa < 64 and mantissa << (2 * multiplier) == energy:
             return mantissa, multiplier
     raise ValueError(f"energy {energy} has no exact code")
+
+
+def energy_parts(total):
+    """Split an energy into the fewest exact codes, largest first."""
+    parts = []
+    while total > 0:
+        part = max(min(63, total >> (2 * multiplier)) << (2 * multiplier) for multiplier in range(4))
+        parts.append(part)
+        total -= part
+    return parts
 
 
 class Run:
@@ -209,6 +222,16 @@ class Run:
         for number in range(len(COUNTERS)):
             self.op(OP_READ_COUNTER, COUNTER_BASE + 4 * number, number)
 
+    def read_unlike(self, address, value):
+        return self.op(OP_READ_UNLIKE, address, expect=value)
+
+    def test_mode(self, value):
+        self.op(OP_TEST_MODE, data=value)
+
+    def test_mode_access(self, kind, address, data=0):
+        """An access with test_mode high, whose response and register effects are left open."""
+        return self.op(kind, address, data, mask=0, flags=FLAG_ANY_RESPONSE, test_mode=True)
+
     def wait_until(self, cycle):
         self.op(OP_WAIT_UNTIL, data=cycle)
 
@@ -276,6 +299,8 @@ class Run:
                     f"{self.name}: APB script may reach cycle {estimate} before the bound {item['data']}"
             elif kind == OP_WAIT_PCLK:
                 estimate += 11 * item["data"]
+            elif kind == OP_TEST_MODE:
+                estimate += 11 * 5
             elif kind == OP_CORE_RESET_PULSE:
                 estimate += item["data"] + 20
             elif kind in (OP_APB_RESET_PULSE, OP_APB_RESET_WRITE, OP_APB_RESET_READ):
@@ -328,6 +353,8 @@ class Run:
             kind = item["kind"]
             if kind not in ACCESSES and kind not in (OP_CORE_RESET_PULSE, OP_APB_RESET_PULSE):
                 continue
+            if item.get("test_mode"):
+                continue
             if spans and item["hi"] >= spans[0][0] and item["lo"] <= spans[0][1]:
                 assert item["flags"] & FLAG_AFTER_RESET_RISE, f"{self.name}: APB access meets a core reset"
             apply_resets(item["lo"] + 1)
@@ -348,14 +375,14 @@ class Run:
                 offset = item["address"] & 0xFFC
                 if not error and COUNTER_BASE <= offset < COUNTER_BASE + 4 * len(COUNTERS):
                     item["counter_clear"] = True
-            elif kind in (OP_READ, OP_APB_RESET_READ, OP_READ_COUNTER, OP_READ_ID):
+            elif kind in (OP_READ, OP_APB_RESET_READ, OP_READ_COUNTER, OP_READ_ID, OP_READ_UNLIKE):
                 data, error = registers.read(item["address"])
                 item["flags"] |= FLAG_ERROR if error else 0
                 if data == "status":
                     item["status"] = True
                 elif data == "counter":
                     assert kind == OP_READ_COUNTER
-                elif kind != OP_READ_COUNTER:
+                elif kind not in (OP_READ_COUNTER, OP_READ_UNLIKE):
                     item["expect"] = data
                     if kind == OP_READ_ID:
                         assert data == ID_VALUE | LANES
@@ -792,6 +819,46 @@ def cell_cases():
              for lane in range(LANES)}
     full_sum = LANES * 25 * 4032
 
+    # Lanes combined into one bin in one cycle, with the bin total exactly at or one over the
+    # threshold. Each lane i is the lowest of a group i to LANES - 1, so every pair of a kept lane
+    # and a higher lane is summed. At the threshold the higher lanes carry 0, so any bit of theirs
+    # that is added shows as a seed. One over, they carry 4032 and 63, so any bit that is lost
+    # removes a seed.
+    merge_threshold = 24000
+    filler = [run.cell(lane, 100, (), (0, 0, 0)) for lane in range(LANES)]
+    merge_cells = {}
+
+    def merged_lanes(total):
+        over = total > merge_threshold
+        cycles = []
+        solo = {}
+        for lowest in range(LANES - 1):
+            own = (72 if over else 60) + lowest
+            higher = (4032, 63) if over else (0,)
+            parts = energy_parts(total - (LANES - 1 - lowest) * sum(higher))
+            for energy in higher:
+                words = {lowest: parts.pop(0) if parts else 0}
+                words.update({lane: energy for lane in range(lowest + 1, LANES)})
+                cycles.append({lane: (own, value) for lane, value in words.items()})
+            solo[lowest] = [(own, value) for value in parts]
+        for position in range(max(len(rest) for rest in solo.values())):
+            cycles.append({lane: rest[position] for lane, rest in solo.items() if position < len(rest)})
+        assert len(cycles) <= FRAME_CYCLES
+        lane_words = {lane: [] for lane in range(LANES)}
+        for words in cycles:
+            for lane in range(LANES):
+                if lane in words:
+                    own, energy = words[lane]
+                    if (lane, own) not in merge_cells:
+                        merge_cells[lane, own] = run.cell(lane, own, (), (0, 0, 0))
+                    lane_words[lane].append(run.word(lane, merge_cells[lane, own], energy))
+                else:
+                    lane_words[lane].append(run.word(lane, filler[lane], 0))
+        return lane_words
+
+    merged_at = merged_lanes(merge_threshold)
+    merged_over = merged_lanes(merge_threshold + 1)
+
     run.start(threshold)
     run.crossing(exact)
     run.crossing(cases)
@@ -810,6 +877,12 @@ def cell_cases():
     run.empty_crossings(12)
     run.timed_write(THRESHOLD, full_sum - 1, start + 10)
     run.crossing(heavy)
+
+    start = run.now()
+    run.empty_crossings(12)
+    run.timed_write(THRESHOLD, merge_threshold, start + 10)
+    run.crossing(merged_at)
+    run.crossing(merged_over)
     run.empty_crossings(4)
     run.wait_until(run.now())
     run.read_counters()
@@ -914,6 +987,29 @@ def geometry_window():
         run.read(GEOM_LOW)
         run.read(GEOM_HIGH)
         run.read(GEOM_INDEX)
+
+    # Test mode disables every geometry RAM. A window read then fetches nothing, so the high half
+    # that it holds is never the word at the index, and a window write leaves the word unchanged.
+    # The last word read before test mode differs from the kept word, so that a RAM output that
+    # holds while disabled cannot pass for a fetch either.
+    run.note("test mode")
+    for lane in range(LANES):
+        kept, before = 30 + 7 * lane, 200 + 7 * lane
+        word = run.cells[lane][kept]
+        assert word >> 32 not in (0, 0xFFFFFFFF, run.cells[lane][before] >> 32)
+        run.write(GEOM_INDEX, (lane << 8) | before)
+        run.read(GEOM_LOW)
+        run.write(GEOM_INDEX, (lane << 8) | kept)
+        run.test_mode(1)
+        run.test_mode_access(OP_READ, GEOM_LOW)
+        run.test_mode_access(OP_WRITE, GEOM_LOW, ~word & 0xFFFFFFFF)
+        run.test_mode_access(OP_WRITE, GEOM_HIGH, (~word >> 32) & 0xFFFFFFFF)
+        run.test_mode(0)
+        run.read_unlike(GEOM_HIGH, word >> 32)
+        run.write(GEOM_INDEX, (lane << 8) | kept)
+        for _ in range(2):
+            run.read(GEOM_LOW)
+            run.read(GEOM_HIGH)
 
     # Traffic on every lane but the last, whose valid words must be ignored
     run.write(THRESHOLD, 700)
