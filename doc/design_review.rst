@@ -9,8 +9,9 @@ and mode changes, and the budgets. Each reading worked concrete cases through th
 step and reported only faults that it could show with a failing case. Every finding was then
 checked against the plan and the kit files, and the plan was changed wherever a fix is listed.
 The schedule's overlaps, the word widths, the macro area, the smallest outline, the pin counts and
-the crossbar's routing on M4 to M6 were recomputed and held. Later work that changes the
-architecture goes through the same review.
+the crossbar's routing on M4 to M6 were recomputed and held. The plan then had six lanes, so the
+figures below are for six lanes unless a finding says otherwise. The block is now built with five
+(R15). Later work that changes the architecture goes through the same review.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ architecture goes through the same review.
      - high
      - Every bin and every accumulator loads at its boundary, zero where nothing arrived, whatever
        the lanes carry. Their clock gates are enabled in that cycle.
-     - bench run ``boundaries`` (full crossing, then a partial one that leaves the old seed bins
+     - bench run ``seed_sequence`` (full crossing, then a partial one that leaves the old seed bins
        empty, then an empty one)
    * - R2
      - The running-sum loops held the broadcast across the histogram band, a 6-input masked
@@ -67,7 +68,7 @@ architecture goes through the same review.
      - high
      - The compare is strictly greater. The threshold resets to 0xFFFFF, and with every lane
        disabled after reset nothing is seeded.
-     - bench runs ``datapath_corners`` (bin exactly at the threshold) and ``core_reset`` (first
+     - bench runs ``cell_cases`` (bin exactly at the threshold) and ``core_reset`` (first
        crossings after reset)
    * - R6
      - A 12-bit byte address reaches 1,024 words, but the geometry is 3,072 32-bit words (3,584
@@ -104,7 +105,7 @@ architecture goes through the same review.
      - The frame timer runs free modulo 25 once the first pulse after a core reset has set its
        phase. A pulse at any other position is counted and ignored, and a missing pulse changes
        nothing.
-     - bench run ``bx_start_faults`` (spurious, missing and stuck pulses)
+     - bench run ``frame_timer`` (spurious, missing and stuck pulses)
    * - R11
      - The band between the tile rows offers about 5,600 um2 for about 3,000 um2 of histogram
        cells before scan, repair and R2's registers, so it would be the densest region. A
@@ -121,7 +122,7 @@ architecture goes through the same review.
      - medium
      - A 16-bit seed-valid vector travels with the crossing into the accumulators and the output
        bank. A seed without cells still sends its zero cluster.
-     - bench run ``boundaries`` (back-to-back crossings with 3, 10 and 0 seeds, ``cluster_valid``
+     - bench run ``seed_sequence`` (back-to-back crossings with 3, 10 and 0 seeds, ``cluster_valid``
        checked in every slot)
    * - R13
      - The seed-map hand-over had no slack. A register added after the buffer read moves the
@@ -131,7 +132,7 @@ architecture goes through the same review.
      - A rule is fixed instead of a cycle number. The next map replaces the current one at the
        end of the cycle of the current crossing's last lookup, and a stage added on one side
        moves the other.
-     - bench run ``boundaries`` (full-load crossing whose map differs from the next one's, last
+     - bench run ``seed_sequence`` (full-load crossing whose map differs from the next one's, last
        word of every lane checked)
    * - R14
      - A candidate bin of 96 or above, as an edge cell with fewer than three neighbouring bins
@@ -139,7 +140,7 @@ architecture goes through the same review.
      - medium
      - Bins 96 to 127 mean no candidate and look up as invalid. A word without a usable
        candidate joins no cluster and is counted.
-     - bench run ``datapath_corners`` (geometry with unused candidates)
+     - bench run ``cell_cases`` (geometry with unused candidates)
    * - R15
      - Trial syntheses of the two loop units in their plain form, with every bin and accumulator
        summing all masked lane updates, gave the histogram 44,277 cells (4,967 um2 with a 20-bit
@@ -149,17 +150,21 @@ architecture goes through the same review.
      - high
      - A combine stage comes first. Each lane sums the energies of all lanes that share its bin
        or seed, and only the lowest such lane keeps the update, so LANES adder trees serve every
-       bin and accumulator. Trial synthesis of the whole design then sets LANES, and the outline
-       follows from the measured cell area.
+       bin and accumulator. Trial synthesis of the whole design then set LANES = 5, the value
+       nearest 50,000 logic cells, with 61,325 cells, still about 23 % over that estimate. The
+       outline follows from the measured cell area.
      - cell counts of each unit in ``runs/trial_synthesis.rst``, placed timing of both loops in
        ``runs/placement.rst``
 
 Smaller points were taken into the plan without a finding of their own. Counters saturate,
 because up to LANES events can arrive in one cycle. The accumulators of E times x and E times y
-are wider than the output fields, and the output bank saturates and counts. Every crossing
-carries the threshold and lane enables sampled at its start (bench run ``config_mid_traffic``).
-The output window is 16 cycles, and the buffer holds 38 live entries. The power mesh reaches the
-grid through via stacks off the reserved M7 tracks, with a closer strap pitch over the buffer
-RAMs. The specification also settles the reading of the ban on SLVT AND-OR-invert cells and the
-edge from which each port accepts traffic after a reset. The counters and saturation are covered
-by ``datapath_corners``.
+are sized from LANES. At six or seven lanes they are wider than the output fields, and the output
+bank saturates and counts. At five lanes every sum fits its field, and the bank has no clamp.
+Every crossing carries the threshold and lane enables sampled at its start (bench run
+``config_switch``). The output window is 16 cycles, and the buffer holds 38 live entries.
+The power mesh reaches the grid through via stacks off the reserved M7 tracks, with a closer strap
+pitch over the buffer RAMs. The specification also settles the reading of the ban on SLVT
+AND-OR-invert cells and the edge from which each port accepts traffic after a reset. The counters
+are covered by ``cell_cases``. The bench runs at five lanes and checks ``SATURATIONS``
+against the reference model, which never counts a saturation there, so the clamp of six and seven
+lanes is not exercised.

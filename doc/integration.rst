@@ -2,9 +2,11 @@
 Bottrop-CLU integration notes
 ==============================
 
-Bottrop-CLU is delivered as a hard block, ``bottrop_clu``, with ``LANES`` = 6. You place twelve of
-them on the chip, six per endcap, one per sector. The instances share nothing but clocks, resets
-and the APB bus, and each is configured on its own.
+Bottrop-CLU is delivered as a hard block, ``bottrop_clu``, with ``LANES`` = 5, so each instance
+takes five lanes of up to 25 trigger cells a crossing and contains ten SRAMs. Its ``ID`` register
+reads 0x434C0105, whose low byte is the lane count. You place twelve of them on the chip, six per
+endcap, one per sector. The instances share nothing but clocks, resets and the APB bus, and each
+is configured on its own.
 
 
 Clocks
@@ -111,8 +113,8 @@ Pins and layers
      - order
    * - west
      - M4
-     - ``lane_valid``, ``lane_word``, ``lane_bx_start`` (199 pins)
-     - lanes 0 to 5 from north to south, each lane's group in front of its tile, and
+     - ``lane_valid``, ``lane_word``, ``lane_bx_start`` (166 pins)
+     - lanes 0 to 4 from north to south, each lane's group in front of its tile row, and
        ``lane_bx_start`` in the middle
    * - east
      - M4
@@ -125,9 +127,9 @@ Pins and layers
      - east of the lane tiles
 
 The block's own signals use M1 to M7. A third of the M7 tracks over the whole block are reserved
-for the chip's trigger-data fabric. They are every third track of the block's M7 grid, counted
-from the first track at its west edge (tracks 0, 3, 6 and so on). Place the block so that its M7
-grid coincides with the chip's. The LEF leaves these tracks free of obstruction, and the chip may
+for the chip's trigger-data fabric. They lie in bands of 28 tracks in every 84, counted from the
+first track of the block's M7 grid at its west edge (tracks 0 to 27, 84 to 111 and so on). Place
+the block so that its M7 grid coincides with the chip's. The LEF leaves these tracks free of obstruction, and the chip may
 route over the block on them and on no other signal track.
 
 

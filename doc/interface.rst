@@ -6,7 +6,7 @@ Bottrop-CLU takes trigger-cell words on ``LANES`` input lanes, sends cluster sum
 bus, and is configured over APB. The lane and cluster ports are on the core clock ``clk``, the APB
 ports on ``pclk``. Everything that you can observe at these ports and in the registers is
 specified here, including the outcome wherever two requests meet on one address or resource.
-Widths are given for the parameter ``LANES``, which is 6 in the planned build.
+Widths are given for the parameter ``LANES``, which is 5 in the delivered build.
 
 
 Ports
@@ -214,10 +214,11 @@ A candidate bin of 96 to 127 means that there is no such candidate.
      - unsigned, never saturates
    * - [45:20]
      - sum E times x
-     - signed, saturated to 0x1FFFFFF above and to -2^25 below
+     - signed, never saturates at five lanes (at six or seven lanes saturated to 0x1FFFFFF
+       above and to -2^25 below)
    * - [71:46]
      - sum E times y
-     - signed, saturated as sum E times x
+     - signed, as sum E times x
 
 
 Lanes and cluster bus
@@ -286,8 +287,8 @@ Every register lives in the core domain. Bits that are not listed read 0 and ign
    * - 0x000
      - ``ID``
      - read only
-     - 0x434C01nn
-     - [31:16] 0x434C, [15:8] version 0x01, [7:0] LANES (0x434C0106 at 6 lanes)
+     - 0x434C0105
+     - [31:16] 0x434C, [15:8] version 0x01, [7:0] LANES (0x05)
    * - 0x004
      - ``THRESHOLD``
      - read/write
@@ -347,10 +348,12 @@ Every register lives in the core domain. Bits that are not listed read 0 and ign
      - ``SATURATIONS``
      - read, write clears
      - 0
-     - [15:0] saturated fields in valid output slots, up to 2 a slot
+     - [15:0] saturated fields in valid output slots, up to 2 a slot. Always 0 at five
+       lanes, where no field can saturate.
 
-A write of any value clears a counter. Counters saturate at 0xFFFF and take up to LANES events a
-cycle (2 for ``SATURATIONS``, 1 for the others). Each event is counted at a fixed point in the
+A write of any value clears a counter. Counters saturate at 0xFFFF. ``PARITY_ERRORS``,
+``MASKED_CELLS`` and ``UNSEEDED_CELLS`` take up to LANES events a cycle (5 in this build),
+``SATURATIONS`` up to 2 and the others 1. Each event is counted at a fixed point in the
 processing of its crossing, which the specification does not fix. For exact counts of a set of
 crossings, clear the counters before the first of them reaches the ports and read them at least
 100 cycles after the last has left.

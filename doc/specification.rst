@@ -7,10 +7,11 @@ calorimeter trigger ASIC. The chip carries twelve of them, six per endcap, and e
 alone. It is built flat, as one level named ``bottrop_clu``, on ASAP7 at 1.002 GHz.
 
 The core clock ``clk`` runs at 25 times the 40.08 MHz bunch-crossing clock, so every crossing owns
-a frame of exactly 25 core cycles. Six input lanes (the parameter ``LANES``, 5 to 7 allowed) each
-bring up to 25 trigger cells a crossing, one word a cycle, so you can feed 150 cells a crossing at
-full load. The block clusters them in two passes and sends up to 16 clusters a crossing as raw
-sums, one a cycle, in a window that opens exactly three crossings after the crossing began.
+a frame of exactly 25 core cycles. Five input lanes (``LANES`` = 5, where the parameter allows 5
+to 7) each bring up to 25 trigger cells a crossing, one word a cycle, so you can feed 125 cells
+a crossing at full load. The block clusters them in two passes and sends up to 16 clusters a
+crossing as raw sums, one a cycle, in a window that opens exactly three crossings after the
+crossing began.
 
 In the first pass each word is checked, its geometry is read from the lane's own geometry RAM, and
 its energy is added to a 96-bin histogram while the word waits in the lane's buffer RAM. At the end
@@ -133,8 +134,10 @@ For every accepted word, in the second pass:
 6. The cluster of that seed gains E, E times x and E times y.
 
 The output window of the crossing has 16 slots. Slot k carries ``cluster_valid`` = 1 when seed k
-exists, and its cluster word is then the seed's three sums, each signed sum saturated to its
-26-bit field. Every other slot carries ``cluster_valid`` = 0 and an all-zero word.
+exists, and its cluster word is then the seed's three sums. At five lanes every signed sum fits
+its 26-bit field and is sent unchanged. At six or seven lanes a signed sum outside the field is
+saturated to 0x1FFFFFF or -2^25. Every other slot carries ``cluster_valid`` = 0 and an all-zero
+word.
 
 Special cases
 -------------
@@ -157,8 +160,9 @@ These follow from the rules above, and the bench covers each of them.
   with ``cluster_valid`` = 1 and all sums zero.
 * A crossing with no seed still sends its window. ``cluster_first`` is 1 in slot 0 and
   ``cluster_valid`` is 0 in all 16 slots.
-* A saturated field is counted in ``SATURATIONS``, once per field, so one slot adds 0, 1 or 2. The
-  sum of E never saturates at LANES of 7 or fewer.
+* At five lanes no field can saturate, so ``SATURATIONS`` always reads 0. At six or seven lanes a
+  saturated field is counted in ``SATURATIONS``, once per field, so one slot adds 0, 1 or 2. The
+  sum of E never saturates.
 * Words on a disabled lane, and words before the frame timer is synchronised, are ignored.
 
 
@@ -241,7 +245,7 @@ Entries written with c happen once per word, and the others once per crossing.
        accumulator loads N+1's first update or zero
    * - 74
      - output bank
-     - slot 0 register loaded, saturation applied
+     - slot 0 register loaded (saturation applied at six or seven lanes)
    * - 75 to 90
      - output bank
      - output window of N, slot k in cycle 75 + k
@@ -416,53 +420,106 @@ chain and a short four-state simulation, in which no control output is unknown a
 part of the project's checks.
 
 
+Lane count
+==========
+
+The block is built with ``LANES`` = 5. The value was chosen after trial synthesis of the whole
+block at 5, 6 and 7 lanes, by the rule that the built value is the one whose logic-cell count
+comes nearest the estimate of 50,000. Five lanes came nearest with 61,325 logic cells, against
+68,417 at six and 75,375 at seven. That is still 11,325 cells, about 23 %, over the estimate. No
+function was cut to close the gap.
+
+The trial RTL still had 27-bit accumulators and the output clamp at every lane count. At five lanes
+the built RTL has 26-bit accumulators and no clamp, so its count is somewhat lower. That count is
+not yet recorded.
+
+The parameter still allows 5 to 7, and the RTL derives every dependent size from it.
+
+.. list-table:: What changes with ``LANES``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - quantity
+     - 5 (built)
+     - 6
+     - 7
+   * - cells a crossing at full load
+     - 125
+     - 150
+     - 175
+   * - SRAMs (geometry and buffer RAMs)
+     - 10
+     - 12
+     - 14
+   * - lane tiles, north row and south row
+     - 3 and 2
+     - 3 and 3
+     - 4 and 3
+   * - accumulators of E times x and E times y
+     - 26 bits
+     - 27 bits
+     - 27 bits
+   * - output clamp to 26 bits
+     - none, ``SATURATIONS`` reads 0
+     - present
+     - present
+   * - ``ID``
+     - 0x434C0105
+     - 0x434C0106
+     - 0x434C0107
+   * - counter events a cycle, at most
+     - 5
+     - 6
+     - 7
+
+
 Floorplan
 =========
 
 The outline is a rectangle 1.6 times wider than tall. Its core area follows from utilisation, as
 the flow and sign-off count it:
 
-   area = (cell area after synthesis + 5,620 um2 of macros) / 0.47
+   area = (standard-cell area + macro area) / 0.47
 
-The macro area is six geometry RAMs of 16.72 x 42 um and six buffer RAMs of 8.36 x 28 um. The
-47 % starting utilisation leaves room for the wire-bound crossbar. The cell area below is the
-plan's estimate. The area measured by synthesis of the frozen RTL replaces it at RTL freeze, and
+The macros are five geometry RAMs of 16.72 x 42 um and five buffer RAMs of 8.36 x 28 um, so the
+macro area is 5 x 16.72 x 42 + 5 x 8.36 x 28 = 4,681.6 um2. The 47 % starting utilisation leaves
+room for the wire-bound crossbar. The standard-cell area below is the one measured by the
+five-lane trial synthesis. The cell area of the placed run in the layout record replaces it, and
 the outline is fixed then.
 
-.. list-table:: Outline from the plan's estimate
+.. list-table:: Outline from the trial synthesis at five lanes
    :header-rows: 1
 
-   * - cell area (um2)
+   * - standard cells (um2)
+     - macros (um2)
      - core area (um2)
      - outline (um)
-   * - 7,500
-     - 27,915
-     - 211 x 132
-   * - 12,000
-     - 37,489
-     - 245 x 153
-   * - 13,000
-     - 39,617
-     - 252 x 157
+   * - 9,051
+     - 4,682
+     - about 29,220
+     - about 216 x 135
 
 Every macro has its signal pins on its west edge on M4. A geometry RAM is 42 um tall, so three of
-them cannot stack in a 132 um core with channels. The lanes are therefore built as tiles in the
-west 60 % of the die, lanes 0 to 2 along the north edge and lanes 3 to 5 along the south edge. In
-each tile the geometry RAM is mirrored (MY, pins east) and faces its buffer RAM (R0, pins west)
-across a channel of about 12 um that holds the lane's front end. Each row is ordered so that the
-lanes' pin groups and tiles do not cross. The lane whose pins lie nearest the middle of the west
-edge gets the eastmost tile, so the north row holds lanes 0, 1 and 2 from west to east and the
-south row holds lanes 5, 4 and 3. Every macro keeps a 2 um halo, sits on the placement grid, and is
-placed by a script that finds it by query.
+them cannot stack in a 135 um core with channels. The lanes are therefore built as tiles in the west
+60 % of the core, three along the north edge and two along the south edge. In each tile the geometry
+RAM is mirrored (MY, pins east) and faces its buffer RAM (R0, pins west) across a channel of about
+12 um that holds the lane's front end. A row of three tiles is about 119 um long. Each row is
+ordered so that the lanes' pin groups and tiles do not cross. The lane whose pins lie nearest the
+middle of the west edge gets the eastmost tile, so the north row holds lanes 0, 1 and 2 from west to
+east and the south row holds lanes 4 and 3 from west to east. At seven lanes the north row holds
+four tiles, and their channels are narrowed, to no less than 8 um, to stay in the west 60 %. Every
+macro keeps a 2 um halo, sits on the placement grid, and is placed by a script that finds it by
+query.
 
-The histogram fills the band between the two tile rows, where every lane reaches it, and extends
-east beyond the tiles. At the smallest outline the band alone is about 5,600 um2 for about 3,000
-um2 of histogram cells before scan, repair and the extra registers, so the extension keeps its
+The histogram fills the band between the two tile rows, where every lane reaches it. Under the north
+row the band is about 47 um tall and 119 um long, about 5,600 um2, while the histogram took about
+3,700 um2 in the hierarchical pass of the five-lane trial synthesis, before scan and repair. The
+band alone would be the densest region, so the histogram extends east beyond the tiles to keep its
 placed density near the average. The threshold compare is done inside the histogram, so only 96
 flags leave it. The seed finder, seed map and association sit east of the histogram at mid-height,
 the crossbar and accumulators east of them, and the output bank at the east edge.
 
-The lane ports are on the west edge in front of their tile rows, lanes 0 to 5 from north to south,
+The lane ports are on the west edge in front of their tile rows, lanes 0 to 4 from north to south,
 with ``lane_bx_start`` in the middle. The cluster bus is on the east edge. The APB, clock, reset
 and scan ports are on the south edge, east of the lane tiles. The integration notes give the pin
 table.
@@ -473,7 +530,8 @@ Layers and power
 
 Signals route on M1 to M7. A third of the M7 tracks over the whole block are reserved for the
 chip's trigger-data fabric and blocked for the block's own routing, so the crossbar is planned on
-M4 to M6. M8 and M9 carry the power mesh, and their straps are the block's supply pins ``VDD`` and
+M4 to M6. The reserved tracks lie in bands of 28 in every 84, so that the fabric gets wide buses
+and the block's power stacks fit between the bands. M8 and M9 carry the power mesh, and their straps are the block's supply pins ``VDD`` and
 ``VSS``.
 
 Below the mesh the grid has M1 and M2 rails under the standard-cell rows and M5 and M6 straps over
@@ -517,12 +575,13 @@ leaves about 0.8 ns of logic and wire for each stage.
    * - logic and wire
      - 0.794
 
-A broadcast of a lane update over the histogram band costs about 200 ps, and a 6-input masked
-carry-save tree with a 20-bit carry-propagate adder about 700 ps at SS with LVT. Neither may share
-a cycle with a running sum. The lane updates are therefore combined in a stage of their own and
-registered again beside each group of bins or accumulators, and the loops that stay single-cycle
-are a two-input add and a load. The other tight paths are the seed-map lookup (a 96-to-1 mux and
-the wire back to the lane) and the seed numbering over 96 bins.
+A broadcast of a lane update over the histogram band costs about 200 ps, and a masked carry-save
+tree over the lane updates with a 20-bit carry-propagate adder about 700 ps at SS with LVT (an
+estimate made for six lanes). Neither may share a cycle with a running sum. The lane updates are
+therefore combined in a stage of their own and registered again beside each group of bins or
+accumulators, and the loops that stay single-cycle are a two-input add and a load. The other tight
+paths are the seed-map lookup (a 96-to-1 mux and the wire back to the lane) and the seed numbering
+over 96 bins.
 
 The memory models are typical only, so their 218 ps clock-to-output is taken with a 10 % derate,
 240 ps. That leaves 0.655 ns, before the data derate, between the memory and its register, and
@@ -607,7 +666,8 @@ Sizes and margins
      - 63 x 4^3 = 4032
    * - histogram bin, sum of E
      - 20 bits unsigned
-     - 25 words x 7 lanes x 4032 = 705,600, below 2^20, so neither ever overflows
+     - 25 words x 5 lanes x 4032 = 504,000, and 705,600 at seven lanes, below 2^20, so neither
+       ever overflows
    * - threshold
      - 20 bits
      - same range as a bin, reset value 0xFFFFF above any sum
@@ -625,14 +685,16 @@ Sizes and margins
      - 4032 x -64 = -258,048, inside -2^18
    * - combined update of one seed
      - 22 bits signed
-     - 7 x 258,048 = 1,806,336, below 2^21
+     - LANES x 258,048, at most 1,806,336 at seven lanes, below 2^21
    * - accumulator of E times x, E times y
-     - 27 bits signed
-     - 175 x 258,048 = 45,158,400, below 2^26
+     - 26 bits signed (27 at six or seven lanes)
+     - $clog2(25 x LANES x 4032 x 64) + 1. At five lanes 125 x 258,048 = 32,256,000, below
+       2^25. At seven 175 x 258,048 = 45,158,400, below 2^26.
    * - output field of E times x, E times y
-     - 26 bits signed, saturating
-     - saturates beyond 2^25 - 1 or below -2^25, that is beyond about 130 full-scale cells at
-       the extreme coordinate in one cluster
+     - 26 bits signed
+     - holds every five-lane sum unchanged. At six or seven lanes it saturates beyond
+       2^25 - 1 or below -2^25, that is beyond about 130 full-scale cells at the extreme
+       coordinate in one cluster.
    * - seed number
      - 4 bits
      - 16 seeds a crossing
@@ -647,8 +709,8 @@ Sizes and margins
      - 8-bit cell index, 51 bits used
    * - counters
      - 16 bits, saturating at 0xFFFF
-     - up to LANES events a cycle, so a counter of every word at 6 lanes saturates after
-       10,923 cycles (about 11 us). Read and clear them well within that.
+     - up to LANES events a cycle, so a counter of every word at five lanes saturates after
+       13,107 cycles (about 13 us). Read and clear them well within that.
    * - latency
      - 90 cycles
      - 10 cycles under the limit of 100

@@ -1,7 +1,7 @@
 // Bottrop-CLU trigger-cell clusterer
 
 module bottrop_clu #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -33,6 +33,9 @@ module bottrop_clu #(
   input  logic                  test_mode,
   output logic [15:0]           scan_out
 );
+
+  // E*x and E*y of 25 x LANES cells at full scale, with sign
+  localparam int SUM_WIDTH = $clog2(25 * LANES * 4032 * 64) + 1;
 
   logic                  rst;
   logic                  prst;
@@ -90,8 +93,8 @@ module bottrop_clu #(
   logic [LANES-1:0]      unseeded;
 
   logic [16*20-1:0]      sum_e;
-  logic [16*27-1:0]      sum_ex;
-  logic [16*27-1:0]      sum_ey;
+  logic [16*SUM_WIDTH-1:0] sum_ex;
+  logic [16*SUM_WIDTH-1:0] sum_ey;
   logic [15:0]           crossing_seed_valid;
   logic [1:0]            saturations;
 
@@ -294,7 +297,9 @@ module bottrop_clu #(
     .crossing_seed_valid (crossing_seed_valid)
   );
 
-  clu_output_bank output_bank (
+  clu_output_bank #(
+    .LANES (LANES)
+  ) output_bank (
     .clk                 (clk),
     .rst                 (rst),
     .test_mode           (test_mode),

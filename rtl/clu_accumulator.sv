@@ -3,7 +3,8 @@
 module clu_accumulator #(
   parameter int LANES = 6,
   parameter int ENERGY_WIDTH = 15,
-  parameter int MOMENT_WIDTH = 22
+  parameter int MOMENT_WIDTH = 22,
+  parameter int SUM_WIDTH = 27
 ) (
   input  logic                          clk,
   input  logic                          test_mode,
@@ -14,8 +15,8 @@ module clu_accumulator #(
   input  logic [LANES*MOMENT_WIDTH-1:0] lane_ex,
   input  logic [LANES*MOMENT_WIDTH-1:0] lane_ey,
   output logic [19:0]                   sum_e,
-  output logic [26:0]                   sum_ex,
-  output logic [26:0]                   sum_ey
+  output logic [SUM_WIDTH-1:0]          sum_ex,
+  output logic [SUM_WIDTH-1:0]          sum_ey
 );
 
   logic                    gated_clk;
@@ -23,8 +24,8 @@ module clu_accumulator #(
   logic [MOMENT_WIDTH-1:0] pick_ex;
   logic [MOMENT_WIDTH-1:0] pick_ey;
   logic [19:0]             step_e;
-  logic [26:0]             step_ex;
-  logic [26:0]             step_ey;
+  logic [SUM_WIDTH-1:0]    step_ex;
+  logic [SUM_WIDTH-1:0]    step_ey;
 
   // Run the clock only for an update or a boundary. The enable is the
   // registered hit bit, so the path into the gate is a single OR.
@@ -49,8 +50,8 @@ module clu_accumulator #(
 
   // widen to the sum
   assign step_e = {{(20-ENERGY_WIDTH){1'b0}}, pick_e};
-  assign step_ex = {{(27-MOMENT_WIDTH){pick_ex[MOMENT_WIDTH-1]}}, pick_ex};
-  assign step_ey = {{(27-MOMENT_WIDTH){pick_ey[MOMENT_WIDTH-1]}}, pick_ey};
+  assign step_ex = {{(SUM_WIDTH-MOMENT_WIDTH){pick_ex[MOMENT_WIDTH-1]}}, pick_ex};
+  assign step_ey = {{(SUM_WIDTH-MOMENT_WIDTH){pick_ey[MOMENT_WIDTH-1]}}, pick_ey};
 
   // load at the boundary, add otherwise
   always_ff @(posedge gated_clk) begin

@@ -1,7 +1,9 @@
 // Cluster accumulator bank
 
 module clu_accumulators #(
-  parameter int LANES = 6
+  parameter int LANES = 6,
+  // E*x and E*y of 25 x LANES cells at full scale, with sign
+  parameter int SUM_WIDTH = $clog2(25 * LANES * 4032 * 64) + 1
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -18,8 +20,8 @@ module clu_accumulators #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]         seed_valid,
   output logic [16*20-1:0]    sum_e,
-  output logic [16*27-1:0]    sum_ex,
-  output logic [16*27-1:0]    sum_ey,
+  output logic [16*SUM_WIDTH-1:0] sum_ex,
+  output logic [16*SUM_WIDTH-1:0] sum_ey,
   output logic [15:0]         crossing_seed_valid
 );
 
@@ -189,7 +191,8 @@ module clu_accumulators #(
     clu_accumulator #(
       .LANES        (LANES),
       .ENERGY_WIDTH (ENERGY_WIDTH),
-      .MOMENT_WIDTH (MOMENT_WIDTH)
+      .MOMENT_WIDTH (MOMENT_WIDTH),
+      .SUM_WIDTH    (SUM_WIDTH)
     ) sum (
       .clk         (clk),
       .test_mode   (test_mode),
@@ -200,8 +203,8 @@ module clu_accumulators #(
       .lane_ex     (update_ex_q),
       .lane_ey     (update_ey_q),
       .sum_e       (sum_e[20*seed +: 20]),
-      .sum_ex      (sum_ex[27*seed +: 27]),
-      .sum_ey      (sum_ey[27*seed +: 27])
+      .sum_ex      (sum_ex[SUM_WIDTH*seed +: SUM_WIDTH]),
+      .sum_ey      (sum_ey[SUM_WIDTH*seed +: SUM_WIDTH])
     );
   end
 

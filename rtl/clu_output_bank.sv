@@ -1,13 +1,16 @@
 // Cluster output bank
 
-module clu_output_bank (
+module clu_output_bank #(
+  parameter int LANES = 6,
+  parameter int SUM_WIDTH = $clog2(25 * LANES * 4032 * 64) + 1
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             test_mode,
   input  logic             copy,
   input  logic [16*20-1:0] sum_e,
-  input  logic [16*27-1:0] sum_ex,
-  input  logic [16*27-1:0] sum_ey,
+  input  logic [16*SUM_WIDTH-1:0] sum_ex,
+  input  logic [16*SUM_WIDTH-1:0] sum_ey,
   input  logic [15:0]      crossing_seed_valid,
   output logic             cluster_valid,
   output logic             cluster_first,
@@ -17,30 +20,32 @@ module clu_output_bank (
 
   logic              bank_clk;
   logic [15:0][19:0] bank_e;
-  logic [15:0][26:0] bank_ex;
-  logic [15:0][26:0] bank_ey;
+  logic [15:0][SUM_WIDTH-1:0] bank_ex;
+  logic [15:0][SUM_WIDTH-1:0] bank_ey;
   logic [15:0]       bank_valid;
 
   logic             sending;
   logic [3:0]       slot;
 
   logic             slot_valid;
-  logic [26:0]      slot_ex;
-  logic [26:0]      slot_ey;
+  logic [SUM_WIDTH-1:0] slot_ex;
+  logic [SUM_WIDTH-1:0] slot_ey;
   logic             clip_ex;
   logic             clip_ey;
   logic [25:0]      field_ex;
   logic [25:0]      field_ey;
 
-  // Clamp a 27-bit signed sum to 26 bits.
-  function automatic logic [25:0] saturate(input logic [26:0] value);
-    if (value[26] == value[25]) begin
-      return value[25:0];
+  // Tell from its top bits whether a signed sum lies outside 26 bits.
+  function automatic logic clipped(input logic [SUM_WIDTH-26:0] top);
+    return top != {(SUM_WIDTH-25){1'b0}} && top != {(SUM_WIDTH-25){1'b1}};
+  endfunction
+
+  // Clamp a signed sum to 26 bits.
+  function automatic logic [25:0] saturate(input logic [SUM_WIDTH-1:0] value);
+    if (clipped(value[SUM_WIDTH-1:25])) begin
+      return value[SUM_WIDTH-1] ? 26'h2000000 : 26'h1FFFFFF;
     end
-    if (value[26]) begin
-      return 26'h2000000;
-    end
-    return 26'h1FFFFFF;
+    return value[25:0];
   endfunction
 
   // copy the sums at the boundary
@@ -76,10 +81,19 @@ module clu_output_bank (
   assign slot_valid = sending && bank_valid[slot];
   assign slot_ex = bank_ex[slot];
   assign slot_ey = bank_ey[slot];
-  assign clip_ex = slot_ex[26] != slot_ex[25];
-  assign clip_ey = slot_ey[26] != slot_ey[25];
-  assign field_ex = saturate(slot_ex);
-  assign field_ey = saturate(slot_ey);
+
+  // Five lanes cannot pass 26 bits, so the clamp exists only for six and seven.
+  if (SUM_WIDTH > 26) begin : clamp
+    assign clip_ex = clipped(slot_ex[SUM_WIDTH-1:25]);
+    assign clip_ey = clipped(slot_ey[SUM_WIDTH-1:25]);
+    assign field_ex = saturate(slot_ex);
+    assign field_ey = saturate(slot_ey);
+  end else begin : fit
+    assign clip_ex = 1'b0;
+    assign clip_ey = 1'b0;
+    assign field_ex = 26'(signed'(slot_ex));
+    assign field_ey = 26'(signed'(slot_ey));
+  end
 
   // drive the ports from flops
   always_ff @(posedge clk) begin

@@ -4,7 +4,7 @@
 
 module bottrop_clu_tb;
 
-  localparam int LANES = 6;
+  localparam int LANES = 5;
 
   localparam int STIMULUS_DEPTH = 32768;
   localparam int EXPECTED_DEPTH = 32768;

@@ -13,7 +13,7 @@ from bottrop_model import (  # noqa: E402
     ID_VALUE, LANE_ENABLE, STATUS, THRESHOLD, WINDOW_SLOTS, Config, CycleInput, Geometry,
     RegisterFile, make_word, simulate)
 
-LANES = 6
+LANES = 5
 ALL_LANES = (1 << LANES) - 1
 OUTPUT = pathlib.Path(__file__).resolve().parent
 INFINITE = 1 << 40
