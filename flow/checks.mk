@@ -1,0 +1,29 @@
+# Bottrop-CLU own checks
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PYTHON ?= python3
+CHECKS_DIR ?= $(CHECKS_ROOT)/build/checks
+
+# X check of a netlist after reset
+XCHECK_NETLIST ?= $(CHECKS_ROOT)/build/synth/results/asap7/bottrop_clu/base/1_2_yosys.v
+
+# scan shift through every chain, from a placed database or a stitched netlist
+SCAN_DESIGN ?= $(CHECKS_ROOT)/build/pnr/4_place.odb
+
+# targets outside sign-off; TARGETS_OPTIONS = --eco adds the kit update's ban
+TARGETS_DESIGN ?= $(CHECKS_ROOT)/build/final/bottrop_clu.odb
+TARGETS_FLOORPLAN ?= $(CHECKS_ROOT)/build/pnr/2_floorplan.odb
+TARGETS_BENCH_LOGS ?= $(CHECKS_ROOT)/build/signoff/bottrop_clu/bench/run.test=*.log
+TARGETS_OPTIONS ?=
+
+.PHONY: xcheck scan-sim targets
+
+xcheck:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/xcheck.py $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck
+
+scan-sim:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_sim.py $(SCAN_DESIGN) --work $(CHECKS_DIR)/scan
+
+targets:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_targets.py $(TARGETS_DESIGN) --floorplan $(TARGETS_FLOORPLAN) \
+	  --bench-log $(TARGETS_BENCH_LOGS) $(TARGETS_OPTIONS)
