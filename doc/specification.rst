@@ -503,10 +503,10 @@ Every macro has its signal pins on its west edge on M4. A geometry RAM is 42 um 
 them cannot stack in a 135 um core with channels. The lanes are therefore built as tiles in the west
 60 % of the core, three along the north edge and two along the south edge. In each tile the geometry
 RAM is mirrored (MY, pins east) and faces its buffer RAM (R0, pins west) across a channel of about
-12 um that holds the lane's front end. A row of three tiles is about 119 um long. Each row is
-ordered so that the lanes' pin groups and tiles do not cross. The lane whose pins lie nearest the
-middle of the west edge gets the eastmost tile, so the north row holds lanes 0, 1 and 2 from west to
-east and the south row holds lanes 4 and 3 from west to east. At seven lanes the north row holds
+12 um that holds the lane's front end. A row of three tiles is about 119 um long. Both rows hold
+their lanes in ascending order from west to east, lanes 0, 1 and 2 in the north row and lanes 3
+and 4 in the south row. Each lane's port registers sit at its pins on the west edge, and only its
+registered words travel to the tile, so the order of the tiles within a row costs no port timing. At seven lanes the north row holds
 four tiles, and their channels are narrowed, to no less than 8 um, to stay in the west 60 %. Every
 macro keeps a 2 um halo, sits on the placement grid, and is placed by a script that finds it by
 query.
