@@ -1,0 +1,121 @@
+# Bottrop-CLU build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 8
+export THREADS
+
+BUILD := build
+PNR_DIR := $(BUILD)/pnr
+FINAL_DIR := $(BUILD)/final
+STAMPS := $(BUILD)/stamps
+NETLIST := $(BUILD)/synth/results/asap7/bottrop_clu/base/1_2_yosys.v
+CONFIG := signoff/bottrop_clu.toml
+OPENROAD := openroad -no_init -no_splash -exit
+
+include flow/synth.mk
+include flow/checks.mk
+
+.PHONY: all bench mutants coverage model-test netlist floorplan pdn place cts route eco finish views \
+        signoff early check-floorplan picture ci clean FORCE
+
+all: finish
+
+# Stages rerun when the content of their inputs changes, not their dates, so a
+# build folder kept from an earlier checkout is reused where nothing changed.
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/scripts/scan.tcl flow/scripts/load.tcl flow/scripts/settings.tcl flow/scripts/common.tcl $(SDC_FILES)
+
+$(eval $(call content_stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.mk $(SDC_FILES)))
+$(eval $(call content_stamp,floorplan,flow/scripts/floorplan.tcl flow/scripts/scan.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,pdn,flow/scripts/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,place,flow/scripts/place.tcl flow/scripts/scan.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,cts,flow/scripts/cts.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,route,flow/scripts/route.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,eco,flow/scripts/eco_repair.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON)))
+
+# synthesis
+netlist: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(BUILD)/synth
+	$(MAKE) --no-print-directory synth
+
+# layout stages, one database each
+floorplan: $(PNR_DIR)/2_floorplan.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_route_eco.odb
+finish: $(FINAL_DIR)/bottrop_clu.odb
+
+$(PNR_DIR)/2_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha
+	@mkdir -p $(PNR_DIR)
+	SYNTH_NETLIST=$(NETLIST) $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(PNR_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
+
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_floorplan.odb $(STAMPS)/pdn.sha
+	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(PNR_DIR)/pdn.log; exit $${PIPESTATUS[0]}
+
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb $(STAMPS)/place.sha
+	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(PNR_DIR)/place.log; exit $${PIPESTATUS[0]}
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_place.odb $(STAMPS)/cts.sha
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(PNR_DIR)/cts.log; exit $${PIPESTATUS[0]}
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sha
+	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(PNR_DIR)/route.log; exit $${PIPESTATUS[0]}
+
+$(PNR_DIR)/5_route_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sha
+	$(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(PNR_DIR)/eco.log; exit $${PIPESTATUS[0]}
+
+$(FINAL_DIR)/bottrop_clu.odb: $(PNR_DIR)/5_route_eco.odb $(STAMPS)/finish.sha
+	INPUT_DB=$(PNR_DIR)/5_route_eco.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(PNR_DIR)/finish.log; exit $${PIPESTATUS[0]}
+
+# hand-off views
+views: $(FINAL_DIR)/bottrop_clu.odb
+	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PNR_DIR)/views.log; exit $${PIPESTATUS[0]}
+
+# function checks
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_mutants
+
+# constraints and taps on the placed database
+early: $(PNR_DIR)/4_place.odb
+	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.odb --out $(BUILD)/signoff_early
+
+# floorplan and scan targets on the placed database
+check-floorplan: $(PNR_DIR)/4_place.odb
+	PNR_DB=$(PNR_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+picture:
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# everything, from a clean checkout to GDS, then the whole sign-off
+signoff: finish views
+	signoff run $(CONFIG) --out $(BUILD)/signoff/bottrop_clu; status=$$?; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_DIR)/bottrop_clu.v || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(FINAL_DIR)/bottrop_clu.odb || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	exit $$status
+
+# what CI runs on every landing
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/synth $(PNR_DIR) $(FINAL_DIR) $(STAMPS) $(BUILD)/signoff_* $(BUILD)/checks

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the layout stages that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) in mode ``func``, in ps. The records beside this file give each run's tool lines,
+cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial synthesis, LANES 5, 6 and 7
+     - 8c8dce6
+     - synthesis
+     - +155, +83, +145 (ideal clocks, no wires)
+     - 0
+     - not timed
+     - none
+     - none
+     - 9,051, 10,125, 11,166
+     - trial_synthesis.rst
+   * - placement, LANES 5
+     - c3b65b3
+     - global placement and global route estimate
+     - -36.1 (global-route parasitics, ideal clocks)
+     - -251.5
+     - not timed (ideal clocks)
+     - 0
+     - not run
+     - 9,020 at synthesis, 50.4 % utilization after placement
+     - placement.rst

@@ -1,0 +1,71 @@
+# Bottrop-CLU
+
+Bottrop-CLU is the topological trigger-cell clusterer for one endcap sector of the Level-1
+calorimeter trigger ASIC. Five input lanes each bring up to 25 trigger cells per bunch crossing.
+The block builds a 96-bin energy histogram, turns the bins over a programmed threshold into up to 16
+seeds, joins every cell to its nearest seed and sends up to 16 clusters of raw sums per crossing,
+at a fixed latency of 90 core cycles. It runs at 1.002 GHz on ASAP7, flat, with 10 SRAMs, and an
+APB slave on its own 100 MHz clock holds the configuration and loads the geometry.
+
+![Placement density of the block (run of commit c3b65b3)](runs/placement_density.png)
+
+The memory tiles stand along the north and south edges in the west, with the histogram in the band
+between them and the association, accumulators and output bank to the east.
+
+## Targets and results
+
+The targets are the specification's, at SS, 0.63 V, 100 C. Each figure names the run and commit
+that produced it. The design is **not signed off**: no routed database exists yet, and no whole
+`signoff run` has been made.
+
+| target | limit | measured | run (commit) |
+|---|---|---|---|
+| core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup WNS -36.1 ps, TNS -251.5 ps at global-route parasitics, ideal clocks; open | placement (c3b65b3) |
+| APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met at placement, ideal clocks | placement (c3b65b3) |
+| hold | 8 ps uncertainty, both corners | not timed yet (needs the clock tree); open | none |
+| lane inputs, cluster outputs, APB | 0.4 ns in, 0.5 ns out, 4.5 ns each way | constrained; `signoff --early` passes sdc, constrained, exceptions | early check (c3b65b3) |
+| latency | at most 100 core cycles, fixed | 90 in every bench run | bench (e375212) |
+| throughput | 25 cells a lane every crossing | 125 cells a crossing at 5 lanes | bench workload (e375212) |
+| SLVT share | at most 28 % of cells | 10.3 % | placement (c3b65b3) |
+| outline | rectangle 1.6:1, 47 % starting utilization | 217.7 x 133.9 um core (1.63:1), 47.0 % | floorplan (c3b65b3) |
+| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routing, 33.8 % of M7 tracks blocked, mesh on M8/M9 | floorplan (c3b65b3) |
+| static IR drop | 3 % per rail | 1.90 % VDD, 1.71 % VSS, OpenROAD estimate at placement with default activity; sign-off's analysis not run; open | placement (c3b65b3) |
+| size | about 50,000 cells | 66,924 synthesized instances, 61,325 logic cells in the trial synthesis | trial synthesis (8c8dce6) |
+| function | bench, coverage, mutants | 8 of 8 bench runs pass; 99 % lines, 98.9 % branches; mutants 28 of 30 and 18 of 20 | signoff --only (e375212) |
+
+Closed: the specification, the RTL at LANES = 5, the bench and its function checks, the
+constraints, and placement on the designed floorplan within 5 % of the period. Open: the clock
+trees, routing, GDS, every sign-off check that needs a routed database, the static drop from the
+workload, and the late kit-update ECO.
+
+## What you need
+
+- `signoff`, the project's sign-off command. Only its `SIGNOFF PASS` counts as signed off.
+- OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
+  Verilator, Icarus Verilog and KLayout, as installed on the build machine.
+- Python 3 with pytest for the model's tests.
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make ci` | the checks run on every landing: model tests, `signoff` lock, design, bench and mutants, synthesis, floorplan to global placement, the early check, the floorplan and scan targets, the reset X check, and each own check on a bad input |
+| `make bench` | `signoff` lock, design and bench on the RTL |
+| `make netlist` | ORFS synthesis into `build/synth` (`LANES` 5 to 7) |
+| `make floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | the layout stages, one database each under `build/pnr` |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for integration |
+| `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` and the project's own scripts |
+
+The test command is `make ci`. `build/` holds everything generated. A stage reruns when the
+content of its inputs changes.
+
+| folder | contents |
+|---|---|
+| `rtl/`, `models/` | the RTL, one module per file, and the SRAM simulation models |
+| `model/`, `tb/`, `tests/` | the reference model, the testbench and the generated vectors |
+| `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
+| `flow/` | synthesis settings and the layout stages |
+| `signoff/` | the sign-off configuration and its locked limits |
+| `scripts/` | the project's own checks and CI |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | the run table and a record of each run that decided something |
