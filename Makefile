@@ -31,16 +31,17 @@ $(STAMPS)/$(1).sha: FORCE
 endef
 
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/scripts/scan.tcl flow/scripts/load.tcl flow/scripts/settings.tcl flow/scripts/common.tcl $(SDC_FILES)
+FLOW_COMMON := flow/scripts/scan.tcl flow/scripts/load.tcl flow/scripts/settings.tcl $(SDC_FILES)
+BACK_COMMON := $(FLOW_COMMON) flow/scripts/common.tcl
 
 $(eval $(call content_stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.mk $(SDC_FILES)))
 $(eval $(call content_stamp,floorplan,flow/scripts/floorplan.tcl flow/scripts/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,pdn,flow/scripts/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,place,flow/scripts/place.tcl flow/scripts/scan.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,cts,flow/scripts/cts.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,route,flow/scripts/route.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,eco,flow/scripts/eco_repair.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,cts,flow/scripts/cts.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,route,flow/scripts/route.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,eco,flow/scripts/eco_repair.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,finish,flow/scripts/finish.tcl $(BACK_COMMON)))
 
 # synthesis
 netlist: $(NETLIST)
