@@ -2,16 +2,17 @@
 Bottrop-CLU design review
 =========================
 
-The plan was reviewed before any design work. Independent readings received the requirements and
-the plan and nothing else, and each hunted one kind of failure across the whole design: ordinary
-operation (two readings, one of which also ran trial syntheses of the loop units), limits, errors
-and mode changes, and the budgets. Each reading worked concrete cases through the plan step by
-step and reported only faults that it could show with a failing case. Every finding was then
-checked against the plan and the kit files, and the plan was changed wherever a fix is listed.
-The schedule's overlaps, the word widths, the macro area, the smallest outline, the pin counts and
-the crossbar's routing on M4 to M6 were recomputed and held. The plan then had six lanes, so the
-figures below are for six lanes unless a finding says otherwise. The block is now built with five
-(R15). Later work that changes the architecture goes through the same review.
+The plan was reviewed before any design work began. Independent readings received only the
+requirements and the plan, and each looked for one kind of failure across the whole design. The
+kinds were ordinary operation (two readings, one of which also ran trial syntheses of the loop
+units), limits, errors and mode changes, and the budgets. Each reading worked concrete cases
+through the plan step by step and reported only faults that it could show with a failing case.
+Each finding was then checked against the plan and the kit files, and the plan was changed
+wherever a fix is listed. The overlaps of the schedule, the word widths, the macro area, the
+smallest outline, the pin counts and the routing of the crossbar on M4 to M6 were recomputed and
+held. The figures below are for the six lanes that the plan had at the time, unless a finding says
+otherwise. The block is now built with five (R15). Later work that changes the architecture goes
+through the same review.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ figures below are for six lanes unless a finding says otherwise. The block is no
        seeded in one crossing that gets no cell in the next keeps its old sum, seeds again, and its
        accumulator sends the old sums once more, even after an empty crossing.
      - high
-     - Every bin and every accumulator loads at its boundary, zero where nothing arrived, whatever
+     - Each bin and each accumulator loads at its boundary, zero where nothing arrived, whatever
        the lanes carry. Their clock gates are enabled in that cycle.
      - bench run ``seed_sequence`` (full crossing, then a partial one that leaves the old seed bins
        empty, then an empty one)
@@ -38,21 +39,21 @@ figures below are for six lanes unless a finding says otherwise. The block is no
        far over the 28 % cap.
      - high
      - Lane updates are registered again beside each group of bins or accumulators and summed in
-       a stage of their own, so each loop is one add and one load. The added flip-flops are
+       a separate stage, which leaves each loop one add and one load. The added flip-flops are
        counted before the outline is fixed.
      - placed timing at SS with scan flip-flops, clock gates, OCV and uncertainty, worst loop
        paths in ``runs/placement.rst``
    * - R3
-     - Reset synchronisers with asynchronous assertion need ``DFFASRHQNx1``, the kit's only flop
-       with an asynchronous clear. It exists at drive 1 alone, which the late kit update bans, so
-       the ECO could not remove it without changing the function.
+     - Reset synchronisers with asynchronous assertion need ``DFFASRHQNx1``, the only flop in the
+       kit with an asynchronous clear. It exists at drive 1 alone, which the late kit update bans,
+       and the ECO could not have removed it without changing the function.
      - high
      - Both reset synchronisers are plain flip-flops, asserted and released synchronously, as the
        synchronous-reset requirement allows.
-     - the ECO's banned-cell check on the frozen netlist, bench runs ``core_reset`` and
+     - the banned-cell check of the ECO on the frozen netlist, bench runs ``core_reset`` and
        ``apb_reset``
    * - R4
-     - A one-cycle core reset during an APB write cleared the core's side of the handshake while
+     - A one-cycle core reset during an APB write cleared the core side of the handshake while
        the request stayed high. The write was then performed twice and ended without error, or a
        read returned bits of two different words.
      - high
@@ -63,12 +64,12 @@ figures below are for six lanes unless a finding says otherwise. The block is no
        first cycle after release) and ``apb_reset``
    * - R5
      - The plan made seeds of bins at or over the threshold, where the requirements say over.
-       With the threshold's reset value of 0, all 96 bins passed and bins 0 to 15 took every
+       With a threshold reset value of 0, all 96 bins passed and bins 0 to 15 took every
        seed number.
      - high
-     - The compare is strictly greater. The threshold resets to 0xFFFFF, and with every lane
+     - The compare is strictly greater. The threshold resets to 0xFFFFF, and with all lanes
        disabled after reset nothing is seeded.
-     - bench runs ``cell_cases`` (bin exactly at the threshold) and ``core_reset`` (first
+     - bench runs ``cell_cases`` (bin equal to the threshold) and ``core_reset`` (first
        crossings after reset)
    * - R6
      - A 12-bit byte address reaches 1,024 words, but the geometry is 3,072 32-bit words (3,584
@@ -76,7 +77,7 @@ figures below are for six lanes unless a finding says otherwise. The block is no
      - medium
      - An indirect window with an auto-incrementing lane and cell index and two data registers.
        Writing the high half commits the 64-bit word, and reading the low half fetches it.
-     - bench run ``geometry_window`` (every lane loaded and read back in full)
+     - bench run ``geometry_window`` (all lanes loaded and read back in full)
    * - R7
      - A geometry access to an enabled lane waited for an acknowledge that never came, and the
        APB bus hung.
@@ -84,20 +85,20 @@ figures below are for six lanes unless a finding says otherwise. The block is no
      - Such an access ends at once with ``apb_pslverr`` and has no effect.
      - bench run ``geometry_window``
    * - R8
-     - Changing one cell's mask bit takes its lane out for 12 to 16 crossings, because the mask
-       sits in the single-port geometry RAM, which is read every cycle at full load.
+     - Changing the mask bit of one cell takes its lane out for 12 to 16 crossings, because the
+       mask is held in the single-port geometry RAM, which is read in each cycle at full load.
      - medium
      - None. The requirements put the mask bit in the geometry word, and masks are normally
        loaded before a run. The interface states the outage.
      - bench run ``geometry_window``
    * - R9
-     - The output window (cycles 63 to 78) straddled a crossing boundary, so the latency was not
-       a whole number of crossings, against the reference convention.
+     - The output window (cycles 63 to 78) straddled a crossing boundary, and the latency was not
+       the whole number of crossings that the convention of the reference requires.
      - medium
-     - The window opens exactly three crossings after the frame began, in cycle 75, and ends in
-       cycle 90. Stages added for timing are paid for in the seed gap.
-     - every bench run checks ``cluster_first`` in cycle 75, and ``workload`` reports the
-       latency figure
+     - The window opens in cycle 75, three crossings after the frame began, and ends in cycle 90.
+       Stages added for timing are paid for in the seed gap.
+     - all bench runs check ``cluster_first`` in cycle 75, and ``workload`` reports the latency
+       figure
    * - R10
      - A spurious ``lane_bx_start`` in mid-frame restarted the frame timer, dropped five words and
        let two crossings drive one output window. A stuck or missing pulse was undefined.
@@ -108,32 +109,32 @@ figures below are for six lanes unless a finding says otherwise. The block is no
      - bench run ``frame_timer`` (spurious, missing and stuck pulses)
    * - R11
      - The band between the tile rows offers about 5,600 um2 for about 3,000 um2 of histogram
-       cells before scan, repair and R2's registers, so it would be the densest region. A
+       cells before scan, repair and the registers of R2, and it would be the densest region. A
        threshold compare in the seed finder would pull 1,920 bin wires out of the band.
      - medium
-     - The histogram extends east beyond the tiles, and the compare is done inside it, so only
-       96 flags leave.
+     - The histogram extends east beyond the tiles, and the compare is done inside it. Only 96
+       flags leave the histogram.
      - placement density map and global-route congestion map in ``runs/placement.rst``
    * - R12
-     - Nothing carried a crossing's seeds to its output window, and the seed map is replaced
+     - Nothing carried the seeds of a crossing to its output window, and the seed map is replaced
        before the clusters leave. With 3 seeds in one crossing and 10 in the next, the first
        would send 10 valid clusters, 7 of them empty. Taking valid from "the accumulator was
-       updated" fails when a seed's own cells join a nearer seed.
+       updated" fails when the cells in the bin of a seed join a nearer seed.
      - medium
      - A 16-bit seed-valid vector travels with the crossing into the accumulators and the output
        bank. A seed without cells still sends its zero cluster.
      - bench run ``seed_sequence`` (back-to-back crossings with 3, 10 and 0 seeds, ``cluster_valid``
-       checked in every slot)
+       checked in each slot)
    * - R13
      - The seed-map hand-over had no slack. A register added after the buffer read moves the
-       lookups one cycle later, and a crossing's last word would then read the next crossing's
-       map.
+       lookups one cycle later, and the last word of a crossing would then read the map of
+       the next crossing.
      - medium
      - A rule is fixed instead of a cycle number. The next map replaces the current one at the
-       end of the cycle of the current crossing's last lookup, and a stage added on one side
-       moves the other.
+       end of the cycle in which the current crossing makes its last lookup, and a stage added on
+       one side moves the other.
      - bench run ``seed_sequence`` (full-load crossing whose map differs from the next one's, last
-       word of every lane checked)
+       word of each lane checked)
    * - R14
      - A candidate bin of 96 or above, as an edge cell with fewer than three neighbouring bins
        has, indexed past the 96-entry seed map and returned an unknown value.
@@ -149,22 +150,22 @@ figures below are for six lanes unless a finding says otherwise. The block is no
        non-scan flip-flops and estimated wires.
      - high
      - A combine stage comes first. Each lane sums the energies of all lanes that share its bin
-       or seed, and only the lowest such lane keeps the update, so LANES adder trees serve every
-       bin and accumulator. Trial synthesis of the whole design then set LANES = 5, the value
+       or seed, and only the lowest such lane keeps the update. LANES adder trees therefore serve
+       all bins and accumulators. Trial synthesis of the whole design then set LANES = 5, the value
        nearest 50,000 logic cells, with 61,325 cells, still about 23 % over that estimate. The
        outline follows from the measured cell area.
      - cell counts of each unit in ``runs/trial_synthesis.rst``, placed timing of both loops in
        ``runs/placement.rst``
 
-Smaller points were taken into the plan without a finding of their own. Counters saturate,
+Smaller points were taken into the plan without a separate finding. Counters saturate,
 because up to LANES events can arrive in one cycle. The accumulators of E times x and E times y
 are sized from LANES. At six or seven lanes they are wider than the output fields, and the output
-bank saturates and counts. At five lanes every sum fits its field, and the bank has no clamp.
-Every crossing carries the threshold and lane enables sampled at its start (bench run
+bank saturates and counts. At five lanes each sum fits its field, and the bank has no clamp.
+Each crossing carries the threshold and lane enables sampled at its start (bench run
 ``config_switch``). The output window is 16 cycles, and the buffer holds 38 live entries.
 The power mesh reaches the grid through via stacks off the reserved M7 tracks, with a closer strap
 pitch over the buffer RAMs. The specification also settles the reading of the ban on SLVT
 AND-OR-invert cells and the edge from which each port accepts traffic after a reset. The counters
 are covered by ``cell_cases``. The bench runs at five lanes and checks ``SATURATIONS``
-against the reference model, which never counts a saturation there, so the clamp of six and seven
-lanes is not exercised.
+against the reference model, which counts no saturation there. The clamp of six and seven lanes
+is therefore not exercised.

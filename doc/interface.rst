@@ -4,9 +4,9 @@ Bottrop-CLU interface
 
 Bottrop-CLU takes trigger-cell words on ``LANES`` input lanes, sends cluster sums on one 72-bit
 bus, and is configured over APB. The lane and cluster ports are on the core clock ``clk``, the APB
-ports on ``pclk``. Everything that you can observe at these ports and in the registers is
-specified here, including the outcome wherever two requests meet on one address or resource.
-Widths are given for the parameter ``LANES``, which is 5 in the delivered build.
+ports on ``pclk``. The behaviour at these ports and in the registers is fully defined, including
+the outcome when two requests meet on one address or resource. Widths are given for the parameter
+``LANES``, which is 5 in the delivered build.
 
 
 Ports
@@ -45,7 +45,7 @@ Ports
      - in
      - 1
      - clk
-     - 1 in the first cycle of every crossing's 25-cycle frame
+     - 1 in the first cycle of the 25-cycle frame of each crossing
    * - ``cluster_valid``
      - out
      - 1
@@ -55,7 +55,7 @@ Ports
      - out
      - 1
      - clk
-     - 1 in slot 0 of every output window, with or without clusters
+     - 1 in slot 0 of each output window, with or without clusters
    * - ``cluster_word``
      - out
      - 72
@@ -133,7 +133,7 @@ Ports
      - scan chain outputs, one bit a chain
 
 The scan chains exist in the netlist after scan insertion. In the RTL ``scan_in`` is unused and
-``scan_out`` is 0. Every output except ``scan_out`` comes straight from a flip-flop.
+``scan_out`` is 0. All outputs except ``scan_out`` come straight from a flip-flop.
 
 
 Word layouts
@@ -148,7 +148,7 @@ Word layouts
      - content
    * - [7:0]
      - index
-     - cell index, the address in the lane's geometry RAM
+     - cell index, the address in the geometry RAM of the lane
    * - [13:8]
      - mantissa
      - energy mantissa
@@ -160,7 +160,7 @@ Word layouts
      - ignored, but included in the parity
    * - [31]
      - parity
-     - odd parity over all 32 bits, so the word is good when their XOR is 1
+     - odd parity over all 32 bits (the word is good when their XOR is 1)
 
 .. list-table:: Geometry word (64 bits)
    :header-rows: 1
@@ -180,7 +180,7 @@ Word layouts
      - 1 for a dead channel
    * - [21:15]
      - bin0
-     - candidate 0, the cell's own histogram bin
+     - candidate 0, the histogram bin that contains the cell
    * - [26:22]
      - dist0
      - distance to candidate 0, unsigned
@@ -211,10 +211,10 @@ A candidate bin of 96 to 127 means that there is no such candidate.
      - content
    * - [19:0]
      - sum E
-     - unsigned, never saturates
+     - unsigned, not saturated
    * - [45:20]
      - sum E times x
-     - signed, never saturates at five lanes (at six or seven lanes saturated to 0x1FFFFFF
+     - signed, not saturated at five lanes (at six or seven lanes saturated to 0x1FFFFFF
        above and to -2^25 below)
    * - [71:46]
      - sum E times y
@@ -234,31 +234,32 @@ For the crossing whose frame begins in cycle 0, ``cluster_first`` is 1 in cycle 
 carries slot k in cycle 75 + k, k = 0 to 15. Slot k holds the cluster of seed k, and seeds are
 numbered in ascending bin order. Between windows (cycles 91 to 99 of each crossing) and in the
 unused slots of a window, ``cluster_valid`` is 0 and ``cluster_word`` is 0. The bus has no
-back-pressure. The function that produces the sums is given in the specification.
+back-pressure. The function that produces the sums is given in "Bottrop-CLU specification",
+section "Function per crossing".
 
 
 APB protocol
 ============
 
-The slave follows the AMBA 3 APB protocol with ``PREADY`` and ``PSLVERR``. Every access transfers
+The slave follows the AMBA 3 APB protocol with ``PREADY`` and ``PSLVERR``. Each access transfers
 one 32-bit word, and ``apb_paddr[1:0]`` is ignored. An access begins with its setup phase
 (``apb_psel`` high, ``apb_penable`` low) and ends in the first access-phase cycle in which
-``apb_pready`` is 1. The bus serialises accesses, so at most one is in progress.
+``apb_pready`` is 1. The bus serialises accesses, and at most one is in progress at a time.
 
-``apb_pready`` is 1 in exactly that last cycle of each access and 0 in every other cycle.
-``apb_pslverr`` is 1 only in the last cycle of a failed access. ``apb_prdata`` carries the read
-data in the last cycle of a read that ends without error, and it is 0 in every other cycle, for
-writes and for failed accesses.
+``apb_pready`` is 1 in the last cycle of each access and 0 in all other cycles. ``apb_pslverr`` is
+1 only in the last cycle of a failed access. ``apb_prdata`` carries the read data in the last
+cycle of a read that ends without error, and it is 0 in all other cycles, including those of
+writes and failed accesses.
 
-Accesses to the core's registers cross into the core clock domain, so the number of wait states
-is not fixed. It depends on the phase between ``pclk`` and ``clk`` and, for the geometry window,
-on the lane's lookups. Outside the reset windows below, every access ends within 16 ``pclk``
-cycles of its setup phase. An access that the slave refuses because the core is not ready ends
-without wait states.
+Accesses to the registers cross into the core clock domain, and the number of wait states is
+therefore not fixed. It depends on the phase between ``pclk`` and ``clk`` and, for the geometry
+window, on the lookups of the lane. Outside the reset windows below, each access ends within 16
+``pclk`` cycles of its setup phase. An access that the slave refuses because the core is not ready
+ends without wait states.
 
 An access fails, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, in these cases:
 
-* its offset is not in the register map (0x01C, and every offset from 0x038 on),
+* its offset is not in the register map (0x01C, and all offsets from 0x038 on),
 * it addresses ``GEOM_LOW`` or ``GEOM_HIGH`` while the lane selected in ``GEOM_INDEX`` has its
   ``LANE_ENABLE`` bit set, or selects a lane of ``LANES`` or above,
 * it starts while the core is in reset or not yet ready after a core reset,
@@ -273,7 +274,7 @@ A write to ``ID`` or ``STATUS`` is ignored and ends without error.
 Registers
 =========
 
-Every register lives in the core domain. Bits that are not listed read 0 and ignore writes.
+All registers are held in the core domain. Bits that are not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -353,21 +354,21 @@ Every register lives in the core domain. Bits that are not listed read 0 and ign
 
 A write of any value clears a counter. Counters saturate at 0xFFFF. ``PARITY_ERRORS``,
 ``MASKED_CELLS`` and ``UNSEEDED_CELLS`` take up to LANES events a cycle (5 in this build),
-``SATURATIONS`` up to 2 and the others 1. Each event is counted at a fixed point in the
-processing of its crossing, which the specification does not fix. For exact counts of a set of
+``SATURATIONS`` up to 2 and the others 1. Each event is counted at a set point in the processing
+of its crossing, which the specification leaves open. For exact counts of a set of
 crossings, clear the counters before the first of them reaches the ports and read them at least
 100 cycles after the last has left.
 
-``THRESHOLD`` and ``LANE_ENABLE`` are sampled in cycle 1 of every crossing, and the crossing keeps
-these values to its end. A core reset restores every reset value above, clears the geometry
-window's index and held halves, and leaves the geometry RAMs as they are.
+``THRESHOLD`` and ``LANE_ENABLE`` are sampled in cycle 1 of each crossing, and the crossing keeps
+these values to its end. A core reset restores all reset values above, clears the index and held
+halves of the geometry window, and leaves the geometry RAMs as they are.
 
 
 Geometry window
 ===============
 
-The geometry of lane l, cell n, is the 64-bit word at address n of lane l's geometry RAM. It is
-reached through ``GEOM_INDEX`` and two data registers.
+The geometry of lane l, cell n, is the 64-bit word at address n of the geometry RAM of lane l. It
+is reached through ``GEOM_INDEX`` and two data registers.
 
 .. list-table::
    :header-rows: 1
@@ -390,14 +391,14 @@ The index increment counts the cell index from 255 back to 0 and leaves the lane
 failed window access has no effect at all: no fetch, no write, no hold and no increment. After a
 core reset a read of ``GEOM_HIGH`` returns 0 until a read of ``GEOM_LOW`` fetches a word.
 
-The RAM contents are undefined at power-up and survive every reset, so load a lane's geometry
+The RAM contents are undefined at power-up and survive all resets. Load the geometry of a lane
 before you enable it. To load lane l, clear its ``LANE_ENABLE`` bit, write ``GEOM_INDEX`` with lane
 l and cell 0, and write ``GEOM_LOW`` then ``GEOM_HIGH`` 256 times. To read it back, read
 ``GEOM_LOW`` then ``GEOM_HIGH`` 256 times from cell 0.
 
-The mask bit lives in the geometry word, so changing one cell's mask needs its lane disabled for
-the few accesses that the update takes. The lane's words are ignored for every crossing that
-samples the lane disabled, which is typically a dozen or so crossings for a single word.
+Because the mask bit is part of the geometry word, the lane must be disabled for the few accesses
+that a change to the mask of one cell takes. The words of the lane are ignored in each crossing
+that samples the lane disabled, typically a dozen or so crossings for a single word.
 
 
 Where requests meet
@@ -413,44 +414,44 @@ Where requests meet
    * - geometry RAM of a lane
      - lane lookup and APB window access in one cycle
      - The lookup goes first. The APB access is made in a cycle without a lookup, and waits at
-       most until the lane's last word of the crossing that is in progress, the last crossing
-       that can still have the lane enabled.
+       most until the last word of the lane in the crossing in progress, which is the last
+       crossing that can still have the lane enabled.
    * - buffer RAM of a lane
      - write and read in one cycle
-     - They never address the same entry. The read address is always 38 entries behind the
+     - They do not address the same entry, because the read address is 38 entries behind the
        write address.
    * - APB slave
      - two accesses
      - The bus serialises them. The second one waits with ``apb_pready`` low until the core has
-       dropped the first one's acknowledge.
+       dropped the acknowledge of the first.
    * - a counter
      - event and clearing write in the same core cycle
      - The clear wins and the event is lost. The counter reads 0 afterwards.
    * - ``THRESHOLD``, ``LANE_ENABLE``
      - write during traffic
      - A write whose response came before cycle 0 of crossing N applies to N. A write whose setup
-       phase came after cycle 1 of N applies from N+1 or later. Between these the order is free,
-       and a write never splits a crossing.
+       phase came after cycle 1 of N applies from N+1 or later. Between these either outcome is
+       possible, and a write cannot split a crossing.
    * - ``LANE_ENABLE`` and the window
      - enable write and geometry access
      - The bus serialises them, and the window checks the enable bit in force when the core
        performs the window access.
    * - seed map
-     - crossing N's last lookup and the hand-over to N+1
-     - N's last lookup reads N's map, and N+1's map replaces it at the end of that cycle.
+     - the last lookup of crossing N and the hand-over to N+1
+     - The last lookup of N reads the map of N, and the map of N+1 replaces it at the end of
+       that cycle.
    * - an access in progress
      - core reset
-     - The access ends with ``apb_pslverr`` and has no effect. There are two exceptions. An
-       access that the core had already acknowledged may still end normally, and a geometry
-       write that the core had already performed stays in the RAM. A register write is undone by
-       the reset in any case.
+     - The access ends with ``apb_pslverr`` and has no effect, except for the geometry write
+       described under "APB protocol". An access that the core had already acknowledged may
+       also end normally. A register write is undone by the reset in any case.
    * - an access in progress
      - APB reset
-     - The bus sees no response. The access takes effect in the core exactly when the core had
-       already seen its request. It never takes effect in part.
+     - The bus sees no response. The access takes effect in the core if, and only if, the core
+       had already seen its request. It does not take effect in part.
 
-APB reset is meant for the whole bus, so the master must drop ``apb_psel`` while ``presetn`` is
-low. An ``apb_psel`` that is still high when the slave leaves reset starts a new access, and that
+Because APB reset is meant for the whole bus, the master must drop ``apb_psel`` while ``presetn``
+is low. An ``apb_psel`` that is still high when the slave leaves reset starts a new access, and that
 access is performed again.
 
 
@@ -458,12 +459,12 @@ What the ports show around a reset
 ==================================
 
 While the core is in reset, ``cluster_valid``, ``cluster_first`` and ``cluster_word`` are 0, and
-every crossing in flight is dropped without a window. APB accesses to the core end with
+all crossings in flight are dropped without a window. APB accesses to the core end with
 ``apb_pslverr``, at once when the reset has lasted long enough for the APB side to see it, and
 otherwise as soon as the core leaves reset. While the APB side is in reset, ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are 0, the slave takes no access, and the lanes and the cluster
 bus go on unchanged.
 
-The clock edge from which each port accepts traffic again after each reset is given in the
-specification, section "When the ports accept traffic again", together with the outcome of an
-access that starts earlier.
+The clock edge from which each port accepts traffic again after each reset is given in
+"Bottrop-CLU specification", section "When the ports accept traffic again", together with the
+outcome of an access that starts earlier.

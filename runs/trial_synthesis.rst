@@ -1,19 +1,19 @@
 Trial synthesis at LANES 5, 6 and 7
 ===================================
 
-The whole block was synthesised with ``flow/config.mk`` at LANES = 5, 6 and 7, flat, as the layout
-will take it: ORFS synthesis with Yosys 0.69 and the slang frontend, CORNER = WC, LVT, RVT and SLVT
-libraries with LVT first, an empty adder map, ``-noabc`` for the coarse pass, the ABC speed script
-at 998 ps, and ``DFFHQx4`` in the dont-use list. Each run then wrote ``1_synth.odb`` with OpenROAD
-26Q2. A second, hierarchical pass of the same RTL (``SYNTH_HIERARCHICAL = 1``,
-``SYNTH_MINIMUM_KEEP_SIZE = 0``) gives the split by unit. The RTL is that of commit 8c8dce6 ("Add
-the full-size RTL at LANES = 6 and the SRAM models"). The runs read a copy of the working tree taken
-at 23:48 UTC (``build/trial_rtl/snap2``), whose files have the same SHA-256 as that commit's
-``rtl/``. The list is in ``rtl.SHA256SUMS`` beside each run.
+The whole block was synthesised flat, as the layout will take it, with ``flow/config.mk`` at
+LANES = 5, 6 and 7. The runs used ORFS synthesis with Yosys 0.69 and the slang frontend, CORNER =
+WC, the LVT, RVT and SLVT libraries with LVT first, an empty adder map, ``-noabc`` for the coarse
+pass, the ABC speed script at 998 ps, and ``DFFHQx4`` in the dont-use list. Each run then wrote
+``1_synth.odb`` with OpenROAD 26Q2. A second, hierarchical pass of the same RTL
+(``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE = 0``) gives the split by unit. The RTL is
+that of commit 8c8dce6 ("Add the full-size RTL at LANES = 6 and the SRAM models"). The runs read a
+copy of the working tree taken at 23:48 UTC (``build/trial_rtl/snap2``), whose files have the same
+SHA-256 as ``rtl/`` in that commit. The checksums are listed in ``rtl.SHA256SUMS`` beside each run.
 
-Each value ran in its own folder, pinned to four cores, with the flat and hierarchical passes side
-by side. For LANES = 6 the commands were these, with the 19 files of the copy named one by one in
-VERILOG_FILES::
+Each value was run in a separate folder, pinned to four cores, with the flat and hierarchical
+passes side by side. For LANES = 6 the commands were as follows, with the 19 files of the copy
+named individually in VERILOG_FILES::
 
     taskset -c 4-7 make -f flow/synth.mk synth LANES=6 SYNTH_DIR=build/trial_L6 \
         SYNTH_OPTIONS="VERILOG_FILES='...'"
@@ -27,12 +27,12 @@ the LANES = 6 trial.
 Results
 -------
 
-Cells count every instance of the flat netlist, the SRAMs included. Logic cells leave out the SRAMs,
+Cells count all instances of the flat netlist, SRAMs included. Logic cells leave out the SRAMs,
 buffers and tie cells, as the size check counts them. Cell area is standard-cell area from the
-Liberty views of the slow corner, and SRAM area is the footprint in the macros' LEF. The outline
-follows the rule of the specification's Floorplan section, (cell area + SRAM area) / 0.47 at a width
-of 1.6 times the height. The slack is the worst setup slack of ``clk`` at SS with the functional
-SDC, ideal clocks and no wires.
+Liberty views of the slow corner, and SRAM area is the footprint in the LEF of the macros. The
+outline follows the rule in section "Floorplan" of the specification, (cell area + SRAM area) / 0.47
+at a width of 1.6 times the height. The slack is the worst setup slack of ``clk`` at SS with the
+functional SDC, ideal clocks and no wires.
 
 .. list-table:: Flat synthesis
    :header-rows: 1
@@ -83,23 +83,23 @@ Lines from the LANES = 6 run::
     Found and reported 0 problems.
     Took 150 seconds: abc -script /opt/orfs/flow/scripts/abc_speed.script ...
 
-Each lane adds about 7,800 cells and 1,060 um2 of cells, besides its two SRAMs (936 um2). At LANES = 6
-the block has 75,000 cells against a first estimate of 50,000 to 65,000, while its cell area of
-10,125 um2 lies inside the estimated 7,500 to 12,000 um2, so its outline stays between the
-outlines of those two areas (211 x 132 and 245 x 153 um). The buffers that ABC leaves
+Each lane adds about 7,800 cells and 1,060 um2 of cells, besides its two SRAMs (936 um2). At
+LANES = 6 the block has about 75,000 cells against a first estimate of 50,000 to 65,000. Its cell
+area of 10,125 um2 lies inside the estimated 7,500 to 12,000 um2, and its outline therefore lies
+between the outlines of those two areas (211 x 132 and 245 x 153 um). The buffers that ABC leaves
 (6,505 at LANES = 6) are counted in the cells and not in the logic cells. All three sizes stay far
 under the size limit of 150,000 logic cells.
 
-Every flop maps to ``DFFHQNx1``, which the late kit update bans. The scan swap to ``SDFH`` replaces
-them if it uses drive 2 or more (``SDFHx1`` is banned as well), and any flop that stays out of the
+All flops map to ``DFFHQNx1``, which the late kit update bans. The scan swap to ``SDFH`` replaces
+them if it uses drive 2 or more (``SDFHx1`` is banned as well), and any flop left out of the
 chains must be resized before the update. The SLVT share at synthesis is about 16 % in all three,
 under the cap of 28 %.
 
-The setup slack at synthesis does not separate the three values. Its worst paths sit in the combine
-stage of the accumulators and in the association products, and two syntheses with the same
-accumulator RTL (an earlier copy of the working tree differed only in the register bank and the seed
-finder) gave +119 ps and +83 ps at LANES = 6 and +6 ps and +145 ps at LANES = 7, because ABC maps
-the adder trees differently each time.
+The setup slack at synthesis does not separate the three values. The worst paths are in the
+combine stage of the accumulators and in the association products. Two syntheses with the same
+accumulator RTL (an earlier copy of the working tree differed only in the register bank and the
+seed finder) gave +119 ps and +83 ps at LANES = 6, and +6 ps and +145 ps at LANES = 7, because ABC
+maps the adder trees differently each time.
 
 .. list-table:: Cells by unit, hierarchical pass (cell area and flops at LANES = 6)
    :header-rows: 1
@@ -189,30 +189,30 @@ the adder trees differently each time.
      - 10,439
      - 11,695
 
-ABC maps each module on its own in this pass, so it gives about 20 % more cells and 15 % more area
-than the flat netlist. Use it for the proportions only. The histogram, the accumulators and the seed
-map's lookup multiplexers together hold three quarters of the cells, and the seed map grows fastest
-in proportion, by about 17 % a lane.
+ABC maps each module separately in this pass, which gives about 20 % more cells and 15 % more area
+than the flat netlist. Use these figures for the proportions only. The histogram, the accumulators
+and the lookup multiplexers of the seed map together hold three quarters of the cells. The seed map
+grows fastest in proportion, by about 17 % a lane.
 
 Decision
 --------
 
 The block is built with LANES = 5. The rule picks the value from 5 to 7 whose logic-cell count
-comes nearest 50,000, and five lanes gave 61,325 against 68,417 and 75,375. Even five lanes stays
-11,325 logic cells, about 23 %, over the estimate of 50,000. No function was cut to close the gap.
-The outline of the specification's Floorplan section now follows from the LANES = 5 cell area of
-9,051 um2.
+comes nearest 50,000, and five lanes came nearest in the flat synthesis table. Even at five lanes
+the count stays 11,325 logic cells, about 23 %, over the estimate. No function was cut to close the
+gap. The outline in section "Floorplan" of the specification now follows from the five-lane cell
+area in that table.
 
 The RTL now defaults to LANES = 5 and derives the width of the E times x and E times y accumulators
 from LANES, 26 bits at five lanes and 27 at six or seven. The output clamp to 26 bits exists only
-when that width exceeds 26, so at five lanes ``SATURATIONS`` always reads 0. These runs used the earlier RTL, with
-27-bit accumulators and the clamp at every value, so the built RTL at five lanes should come out
-slightly smaller. It was not synthesised for this record.
+when that width exceeds 26, and at five lanes ``SATURATIONS`` therefore reads 0. These runs used
+the earlier RTL, with 27-bit accumulators and the clamp at all values, and the built RTL at five
+lanes should come out slightly smaller. It was not synthesised for this record.
 
 Checks
 ------
 
-The early sign-off run on the LANES = 6 netlist passed the constraints of both modes::
+The early sign-off run on the LANES = 6 netlist passed the constraint checks of both modes::
 
     signoff run signoff/bottrop_clu.toml --early build/trial_L6/results/asap7/bottrop_clu/base/1_2_yosys.v --out build/early_synth
 
@@ -223,13 +223,13 @@ The early sign-off run on the LANES = 6 netlist passed the constraints of both m
     PASS  sdc          21 of 21 items passed, 101 s
     SIGNOFF PARTIAL bottrop_clu (not signed off): 4 passed; not applicable: placement
 
-The crossings check, run on the same netlist through a copy of the configuration whose ``odb``
-pointed at its ``1_synth.odb``, found every crossing listed (113 in each mode, 9 of 9 items passed),
-and the size check counted 68,417 logic cells.
+The crossings check ran on the same netlist through a copy of the configuration whose ``odb``
+pointed at its ``1_synth.odb``. It found all crossings listed (113 in each mode, 9 of 9 items
+passed), and the size check counted 68,417 logic cells.
 
 Yosys ``check`` found no undriven net, latch, loop or net with several drivers. The inputs that no
 cell reads are ``apb_penable`` and ``apb_paddr[1:0]``, which the design ignores, and the scan inputs
 and ``scan_en``, which the scan stitch connects.
 
-Nothing was placed or timed with wires, and scan was not inserted, so the slack above says nothing
-about closure. The hierarchical figures are not the flat netlist's.
+Nothing was placed or timed with wires, and scan was not inserted. The slack above therefore says
+nothing about closure. The hierarchical figures do not describe the flat netlist.

@@ -113,3 +113,9 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# Power and drop from the sustained traffic of the workload run only, after its set-up over APB
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
