@@ -16,7 +16,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 include flow/synth.mk
 include flow/checks.mk
 
-.PHONY: all bench mutants coverage model-test netlist floorplan pdn place cts route eco finish views \
+.PHONY: all bench mutants coverage model-test netlist floorplan pdn place cts grt route eco finish views \
         signoff early check-floorplan picture ci clean FORCE
 
 all: finish
@@ -55,6 +55,7 @@ floorplan: $(PNR_DIR)/2_floorplan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/4_cts.odb
+grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_route_eco.odb
 finish: $(FINAL_DIR)/bottrop_clu.odb
@@ -72,8 +73,11 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb $(STAMPS)/place.sha
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_place.odb $(STAMPS)/cts.sha
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(PNR_DIR)/cts.log; exit $${PIPESTATUS[0]}
 
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sha
-	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(PNR_DIR)/route.log; exit $${PIPESTATUS[0]}
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sha
+	ROUTE_STEPS=global $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(PNR_DIR)/grt.log; exit $${PIPESTATUS[0]}
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb $(STAMPS)/route.sha
+	ROUTE_STEPS=detail $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(PNR_DIR)/drt.log; exit $${PIPESTATUS[0]}
 
 $(PNR_DIR)/5_route_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sha
 	$(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(PNR_DIR)/eco.log; exit $${PIPESTATUS[0]}
