@@ -86,11 +86,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset input enters a two-flop synchroniser in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "with scan_en high every synchroniser flop takes its scan input, so neither reset reaches a register"
 
 # Scan
 [[inserted]]

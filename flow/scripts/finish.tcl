@@ -41,6 +41,19 @@ foreach supply {VDD VSS} {
 }
 progress "placement, antennas, routing and grid checked"
 
+# Rename each net that shares its name with an instance
+# Yosys cannot read a netlist in which a wire and a cell have one name, which clock buffers inserted
+# with equal buffer and net prefixes produce.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+progress "$renamed nets renamed apart from instances"
+
 # Write the database, DEF and netlist
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
