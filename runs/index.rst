@@ -38,3 +38,23 @@ cause and fix.
      - not run
      - 9,020 at synthesis, 50.4 % utilization after placement
      - placement.rst
+   * - clock trees, LANES 5
+     - 55b928b
+     - clock tree and timing repair at both corners
+     - +8.0
+     - 0
+     - +17.1 (SS), +14.6 (FF)
+     - not routed
+     - not run
+     - 53 % utilization (7,818 hold buffers)
+     - clock_tree.rst
+   * - global route, LANES 5
+     - 55b928b
+     - global route and repair on its parasitics
+     - +9.4
+     - 0
+     - +15.1 (SS), +12.3 (FF)
+     - 0
+     - not run
+     - 686 mm of wire
+     - clock_tree.rst

@@ -59,7 +59,7 @@ mkdir -p "$BUILD" "$BAD"
 
 # model and function
 check model-tests python3 -m pytest -q tests/test_model.py
-check function signoff_run $CONFIG --only lock,design,bench,mutants --out $BUILD/signoff_ci
+check function signoff_run $CONFIG --only lock,design,bench,coverage,mutants --out $BUILD/signoff_ci
 
 # synthesis and layout through global placement
 check synthesis make --no-print-directory netlist

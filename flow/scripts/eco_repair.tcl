@@ -37,6 +37,20 @@ if {$spef ne ""} {
 }
 report_design_state eco_start
 
+# Pass a clean layout through unchanged
+# Every edit costs a detailed route, so a routed layout that already meets setup, hold and the
+# electrical limits at both corners is written out as it is.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set file [open $::report_dir/eco_start_electrical.rpt]
+set electrical [regexp -all {VIOLATED} [read $file]]
+close $file
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  progress "setup, hold and electrical limits met on the routed layout, nothing to repair"
+  write_stage $output
+  exit
+}
+
 # Record cells and connections
 set placed {}
 foreach inst [$block getInsts] {
