@@ -15,28 +15,34 @@ between them and the association, accumulators and output bank to the east.
 ## Targets and results
 
 The targets are the specification's, at SS, 0.63 V, 100 C. Each figure names the run and commit
-that produced it. The design is **not signed off**: no routed database exists yet, and no whole
-`signoff run` has been made.
+that produced it. The design is **not signed off**: detailed routing, GDS and a whole `signoff run`
+are still to come.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup WNS -36.1 ps, TNS -251.5 ps at global-route parasitics, ideal clocks; open | placement (c3b65b3) |
-| APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met at placement, ideal clocks | placement (c3b65b3) |
-| hold | 8 ps uncertainty, both corners | not timed yet (needs the clock tree); open | none |
+| core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup WNS +9.4 ps at global-route parasitics with the clock tree built, both corners repaired | global route (55b928b) |
+| APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met | global route (55b928b) |
+| hold | 8 ps uncertainty, both corners | +15.1 ps (SS), +12.3 ps (FF) at global-route parasitics | global route (55b928b) |
 | lane inputs, cluster outputs, APB | 0.4 ns in, 0.5 ns out, 4.5 ns each way | constrained; `signoff --early` passes sdc, constrained, exceptions | early check (c3b65b3) |
 | latency | at most 100 core cycles, fixed | 90 in every bench run | bench (e375212) |
 | throughput | 25 cells a lane every crossing | 125 cells a crossing at 5 lanes | bench workload (e375212) |
 | SLVT share | at most 28 % of cells | 10.3 % | placement (c3b65b3) |
 | outline | rectangle 1.6:1, 47 % starting utilization | 217.7 x 133.9 um core (1.63:1), 47.0 % | floorplan (c3b65b3) |
 | layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routing, 33.8 % of M7 tracks blocked, mesh on M8/M9 | floorplan (c3b65b3) |
-| static IR drop | 3 % per rail | 1.90 % VDD, 1.71 % VSS, OpenROAD estimate at placement with default activity; sign-off's analysis not run; open | placement (c3b65b3) |
+| static IR drop | 3 % per rail | 1.90 % VDD, 1.71 % VSS, OpenROAD estimate at placement with default activity; sign-off's analysis not run | placement (c3b65b3) |
 | size | about 50,000 cells | 66,924 synthesized instances, 61,325 logic cells in the trial synthesis | trial synthesis (8c8dce6) |
 | function | bench, coverage, mutants | 8 of 8 bench runs pass; 99 % lines, 98.9 % branches; mutants 28 of 30 and 18 of 20 | signoff --only (e375212) |
+| logic | equivalence, RTL match, structure, crossings, gate simulation | pass on the clock-tree netlist (a preview, not the final layout) | signoff --only (43ea47b) |
 
 Closed: the specification, the RTL at LANES = 5, the bench and its function checks, the
-constraints, and placement on the designed floorplan within 5 % of the period. Open: the clock
-trees, routing, GDS, every sign-off check that needs a routed database, the static drop from the
-workload, and the late kit-update ECO.
+constraints, placement on the designed floorplan, the clock trees and global routing with timing
+met at both corners. Open: detailed routing, GDS, every sign-off check that needs the routed
+database, the static drop from the workload, and the late kit-update ECO.
+
+## RTL freeze
+
+The RTL is frozen at commit e375212 (LANES = 5). From here an RTL change needs a reason from a
+report, a review or a failing test, and CI runs coverage with the bench and mutants.
 
 ## What you need
 
@@ -49,10 +55,10 @@ workload, and the late kit-update ECO.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks run on every landing: model tests, `signoff` lock, design, bench and mutants, synthesis, floorplan to global placement, the early check, the floorplan and scan targets, the reset X check, and each own check on a bad input |
+| `make ci` | the checks run on every landing: model tests, `signoff` lock, design, bench, coverage and mutants, synthesis, floorplan to global placement, the early check, the floorplan and scan targets, the reset X check, and each own check on a bad input |
 | `make bench` | `signoff` lock, design and bench on the RTL |
 | `make netlist` | ORFS synthesis into `build/synth` (`LANES` 5 to 7) |
-| `make floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | the layout stages, one database each under `build/pnr` |
+| `make floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the layout stages, one database each under `build/pnr` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for integration |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` and the project's own scripts |
 
