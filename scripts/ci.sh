@@ -72,6 +72,7 @@ check targets python3 scripts/check_targets.py $PLACED --floorplan $BUILD/pnr/2_
 
 # own checks on bad inputs
 check_fails floorplan-targets-bad "FAIL tile_0" bash -c "openroad -no_init -no_splash -exit tests/cases/damage_floorplan.tcl && PNR_DB=$BAD/damaged.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+check_fails scan-sim-bad "FAIL 1 of 16 chains broken" bash -c "openroad -no_init -no_splash -exit tests/cases/damage_scan.tcl && python3 scripts/scan_shift_sim.py $BAD/scan_cut.odb --work $BAD/scan"
 check_fails reset-x-bad "FAIL" bash -c "sed -E 's/\\(rst_n\\)/(rst_n_cut)/g' $NETLIST > $BAD/reset_cut.v && python3 scripts/xcheck.py $BAD/reset_cut.v --work $BAD/xcheck"
 check_fails targets-bad "FAIL slvt_share" bash -c "sed -E 's/(_ASAP7_75t_)[RL]\\b/\\1SL/g' $NETLIST > $BAD/slvt.v && python3 scripts/check_targets.py $BAD/slvt.v --floorplan $BUILD/pnr/2_floorplan.odb --bench-log $BUILD/signoff_ci/bench/run.test=*.log"
 
