@@ -84,6 +84,16 @@ progress "parasitics extracted"
 report_clock_arrivals final
 report_design_state final
 
+# Report the running-sum loops
+# The bins and accumulators must each close as one add and one load, so their worst register-to-register
+# paths are kept apart from the rest.
+foreach {label pattern} {bins histogram.g_group*.bin_group.sum* accumulators accumulators.accumulator*.sum.sum_*} {
+  set registers [get_cells -quiet $pattern]
+  report_checks -path_delay max -from $registers -to $registers -format full_clock_expanded -digits 1 \
+    > $::report_dir/final_loop_$label.rpt
+  progress "$label loop: [llength $registers] registers, worst path in final_loop_$label.rpt"
+}
+
 # Stream the GDS
 # The layer map is the one in the platform's KLayout technology, and its LEF paths count from the DEF's folder.
 set lefs [list $::platform_dir/lef/asap7_tech_1x_201209.lef]
