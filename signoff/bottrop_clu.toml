@@ -1,6 +1,9 @@
 include = "signoff/bottrop_clu.limits.toml"
 design = "design.json"
 
+# A flat block of about 80,000 cells with fill: give every tool three times the usual time
+patience = 3
+
 [files]
 synth = "build/synth/results/asap7/bottrop_clu/base/1_2_yosys.v"
 odb = "build/final/bottrop_clu.odb"
