@@ -82,8 +82,11 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb $(STAMPS)/route.sha
 $(PNR_DIR)/5_route_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sha
 	$(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(PNR_DIR)/eco.log; exit $${PIPESTATUS[0]}
 
-$(FINAL_DIR)/bottrop_clu.odb: $(PNR_DIR)/5_route_eco.odb $(STAMPS)/finish.sha
-	INPUT_DB=$(PNR_DIR)/5_route_eco.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(PNR_DIR)/finish.log; exit $${PIPESTATUS[0]}
+# The ECO stage is run by hand on a routed layout that needs it; FINISH_INPUT then names its output.
+FINISH_INPUT ?= $(PNR_DIR)/5_route.odb
+
+$(FINAL_DIR)/bottrop_clu.odb: $(FINISH_INPUT) $(STAMPS)/finish.sha
+	INPUT_DB=$(FINISH_INPUT) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(PNR_DIR)/finish.log; exit $${PIPESTATUS[0]}
 
 # hand-off views
 views: $(FINAL_DIR)/bottrop_clu.odb
