@@ -89,8 +89,11 @@ $(FINAL_DIR)/bottrop_clu.odb: $(FINISH_INPUT) $(STAMPS)/finish.sha
 	INPUT_DB=$(FINISH_INPUT) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(PNR_DIR)/finish.log; exit $${PIPESTATUS[0]}
 
 # hand-off views
+# Each corner's timing model is written in a session of its own, so the fast model keeps fast delays.
 views: $(FINAL_DIR)/bottrop_clu.odb
-	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PNR_DIR)/views.log; exit $${PIPESTATUS[0]}
+	CORNER=slow $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PNR_DIR)/views_slow.log; exit $${PIPESTATUS[0]}
+	CORNER=fast $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PNR_DIR)/views_fast.log; exit $${PIPESTATUS[0]}
+	cp $(FINAL_DIR)/bottrop_clu.gds $(BUILD)/views/bottrop_clu.gds
 
 # function checks
 model-test:

@@ -7,10 +7,11 @@ seeds, joins every cell to its nearest seed and sends up to 16 clusters of raw s
 at a fixed latency of 90 core cycles. It runs at 1.002 GHz on ASAP7, flat, with 10 SRAMs, and an
 APB slave on its own 100 MHz clock holds the configuration and loads the geometry.
 
-![Placement density of the block (run of commit c3b65b3)](runs/placement_density.png)
+![Routed layout of the block (detailed route of commit 55b928b)](runs/routed_layout.jpg)
 
 The memory tiles stand along the north and south edges in the west, with the histogram in the band
-between them and the association, accumulators and output bank to the east.
+between them and the association, accumulators and output bank to the east. The picture shows the
+cells and the wires up to M5.
 
 ## Targets and results
 
