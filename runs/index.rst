@@ -58,3 +58,33 @@ cause and fix.
      - not run
      - 686 mm of wire
      - clock_tree.rst
+   * - detailed route, LANES 5
+     - 55b928b
+     - detailed route, zero markers after five passes
+     - +9.2 (extracted)
+     - 0
+     - +12.6 (SS), +8.2 (FF)
+     - 0
+     - 0 router markers
+     - 550,693 um of wire, 66 slew misses
+     - routing.rst
+   * - ECO round on the routed layout
+     - 6ebb770
+     - stopped: the narrow reroute lost the routed wiring
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - over 1,000,000 router markers when stopped
+     - 40 buffers added
+     - routing.rst
+   * - finish and first whole sign-off
+     - a4b496c
+     - GDS, ``signoff run`` in both modes at SS, TT and FF
+     - +7.6 (sign-off)
+     - 0
+     - +8.2 (FF, sign-off)
+     - none
+     - 461 (M6.W.2)
+     - 10,778 cells, 53.4 % utilisation; drop 1.73 %
+     - signoff_first_pass.rst

@@ -15,30 +15,36 @@ cells and the wires up to M5.
 
 ## Targets and results
 
-The targets are the specification's, at SS, 0.63 V, 100 C. Each figure names the run and commit
-that produced it. The design is **not signed off**: detailed routing, GDS and a whole `signoff run`
-are still to come.
+The targets are the specification's, at SS, 0.63 V, 100 C unless a corner is named. Each figure
+names the run and commit that produced it. The design is **not signed off**: the first whole
+`signoff run` on the GDS ends with three misses (slew, clock-pin slew, one DRC rule), which stand in
+`signoff/pending` with their figures.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup WNS +9.4 ps at global-route parasitics with the clock tree built, both corners repaired | global route (55b928b) |
-| APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met | global route (55b928b) |
-| hold | 8 ps uncertainty, both corners | +15.1 ps (SS), +12.3 ps (FF) at global-route parasitics | global route (55b928b) |
-| lane inputs, cluster outputs, APB | 0.4 ns in, 0.5 ns out, 4.5 ns each way | constrained; `signoff --early` passes sdc, constrained, exceptions | early check (c3b65b3) |
-| latency | at most 100 core cycles, fixed | 90 in every bench run | bench (e375212) |
-| throughput | 25 cells a lane every crossing | 125 cells a crossing at 5 lanes | bench workload (e375212) |
+| core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup slack +7.6 ps, worst of both modes and all corners | sign-off (a4b496c) |
+| APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met | sign-off (a4b496c) |
+| hold | 8 ps uncertainty, every corner | +8.2 ps at FF | sign-off (a4b496c) |
+| lane inputs, cluster outputs, APB | 0.4 ns in, 0.5 ns out, 4.5 ns each way | met; port skew 40.4 ps | sign-off (a4b496c) |
+| clock | clock-pin slew at most 60 ps at TT | 61.2 ps on 7 of 9,554 registers; **open** | sign-off (a4b496c) |
+| electrical | library slew limits | 46 pins up to 370 ps against 320 ps; **open** | sign-off (a4b496c) |
+| DRC and LVS | no rule beyond a stock block's | LVS passes; 461 markers of M6.W.2 from the grid's via stacks; **open** | sign-off (a4b496c) |
+| latency | at most 100 core cycles, fixed | 90 in every bench run | sign-off (a4b496c) |
+| throughput | 25 cells a lane every crossing | 25 (125 cells a crossing at 5 lanes) | sign-off (a4b496c) |
 | SLVT share | at most 28 % of cells | 10.3 % | placement (c3b65b3) |
-| outline | rectangle 1.6:1, 47 % starting utilization | 217.7 x 133.9 um core (1.63:1), 47.0 % | floorplan (c3b65b3) |
-| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routing, 33.8 % of M7 tracks blocked, mesh on M8/M9 | floorplan (c3b65b3) |
-| static IR drop | 3 % per rail | 1.90 % VDD, 1.71 % VSS, OpenROAD estimate at placement with default activity; sign-off's analysis not run | placement (c3b65b3) |
-| size | about 50,000 cells | 66,924 synthesized instances, 61,325 logic cells in the trial synthesis | trial synthesis (8c8dce6) |
-| function | bench, coverage, mutants | 8 of 8 bench runs pass; 99 % lines, 98.9 % branches; mutants 28 of 30 and 18 of 20 | signoff --only (e375212) |
-| logic | equivalence, RTL match, structure, crossings, gate simulation | pass on the clock-tree netlist (a preview, not the final layout) | signoff --only (43ea47b) |
+| outline | rectangle 1.6:1, 47 % starting utilization | 217.7 x 133.9 um core (1.63:1), 47.0 %; 53.4 % when finished | sign-off (a4b496c) |
+| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routed (M7 2.3 % of the wire), 33.8 % of M7 tracks blocked, mesh on M8/M9 | sign-off (a4b496c) |
+| static IR drop | 3 % per rail | 1.73 %, with SRAM power at the specification's full load (an estimate) | sign-off (a4b496c) |
+| size | about 50,000 cells | 61,101 logic cells after synthesis | sign-off (a4b496c) |
+| function | bench, coverage, mutants | 8 of 8 bench runs pass; 99.1 % lines, 98.9 % branches; mutants 93.3 % and 90.0 % | sign-off (a4b496c) |
+| logic | equivalence, RTL match, structure, crossings, gate simulation | pass | sign-off (a4b496c) |
 
 Closed: the specification, the RTL at LANES = 5, the bench and its function checks, the
-constraints, placement on the designed floorplan, the clock trees and global routing with timing
-met at both corners. Open: detailed routing, GDS, every sign-off check that needs the routed
-database, the static drop from the workload, and the late kit-update ECO.
+constraints, the floorplan, clock trees and routing, setup and hold at every corner, the drop, LVS
+and the GDS. Open: the slew misses, which need a working ECO round on the routed layout (its first
+attempt lost the routed wiring, see `runs/routing.rst`), the clock-pin slew, the M6 width rule of
+the grid's via stacks, and the late kit-update ECO. The records are in `runs/`, and
+`runs/signoff_first_pass.rst` gives the sign-off run.
 
 ## RTL freeze
 
