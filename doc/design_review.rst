@@ -41,8 +41,8 @@ through the same review.
      - Lane updates are registered again beside each group of bins or accumulators and summed in
        a separate stage, which leaves each loop one add and one load. The added flip-flops are
        counted before the outline is fixed.
-     - placed timing at SS with scan flip-flops, clock gates, OCV and uncertainty, worst loop
-       paths in ``runs/placement.rst``
+     - routed timing at SS with scan flip-flops, clock gates, 5 % derates and uncertainty, worst
+       loop paths in ``runs/signoff_first_pass.rst``
    * - R3
      - Reset synchronisers with asynchronous assertion need ``DFFASRHQNx1``, the only flop in the
        kit with an asynchronous clear. It exists at drive 1 alone, which the late kit update bans,
@@ -154,8 +154,8 @@ through the same review.
        all bins and accumulators. Trial synthesis of the whole design then set LANES = 5, the value
        nearest 50,000 logic cells, with 61,325 cells, still about 23 % over that estimate. The
        outline follows from the measured cell area.
-     - cell counts of each unit in ``runs/trial_synthesis.rst``, placed timing of both loops in
-       ``runs/placement.rst``
+     - cell counts of each unit in ``runs/trial_synthesis.rst``, routed timing of both loops in
+       ``runs/signoff_first_pass.rst``
 
 Smaller points were taken into the plan without a separate finding. Counters saturate,
 because up to LANES events can arrive in one cycle. The accumulators of E times x and E times y

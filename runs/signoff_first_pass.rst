@@ -53,6 +53,34 @@ rules.
    * - mutants caught
      - 93.3 % over all modules, 90.0 % in control logic
 
+Running-sum loops
+-----------------
+
+The finish stage reports the worst register-to-register path inside each running-sum loop on the
+extracted wires at SS, with the clock tree, scan flops, clock gates, 5 % derates and 30 ps of setup
+uncertainty (``reports/final_loop_bins.rpt`` and ``reports/final_loop_accumulators.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - registers
+     - worst path
+     - setup slack
+   * - histogram bins
+     - 1,920
+     - ``bin_group.sum[0][40]`` to ``sum[0][59]`` in group 0
+     - +180.7 ps
+   * - accumulators
+     - 1,152
+     - ``accumulator[14].sum.sum_ex[1]`` to ``sum_ex[25]``
+     - +111.4 ps
+
+Both loops are one add and one load, and both close with margin. The worst path of the whole block
+(+7.6 ps) enters the accumulators from outside their loop: it starts at the registered one-hot
+select (``accumulators.update_select_q[8]``), passes the AND-OR selection of the lane update and the
+add, and ends in ``accumulator[1].sum.sum_ex[21]``.
+
 Misses
 ------
 
