@@ -612,7 +612,7 @@ class Run:
                 handle.write(f"{value:0{digits}x}\n")
 
 
-# Traffic helpers
+# traffic patterns
 def random_table(run, cells_per_lane):
     for lane in range(LANES):
         while len(run.cells[lane]) < cells_per_lane:
