@@ -65,15 +65,24 @@
       "tests/cases/core_reset_apb.hex",
       "tests/cases/core_reset_expected.hex",
       "tests/cases/core_reset_stimulus.hex",
+      "tests/cases/first_window_apb.hex",
+      "tests/cases/first_window_expected.hex",
+      "tests/cases/first_window_stimulus.hex",
       "tests/cases/frame_timer_apb.hex",
       "tests/cases/frame_timer_expected.hex",
       "tests/cases/frame_timer_stimulus.hex",
+      "tests/cases/geometry_reset_apb.hex",
+      "tests/cases/geometry_reset_expected.hex",
+      "tests/cases/geometry_reset_stimulus.hex",
       "tests/cases/geometry_window_apb.hex",
       "tests/cases/geometry_window_expected.hex",
       "tests/cases/geometry_window_stimulus.hex",
       "tests/cases/seed_sequence_apb.hex",
       "tests/cases/seed_sequence_expected.hex",
       "tests/cases/seed_sequence_stimulus.hex",
+      "tests/cases/short_reset_apb.hex",
+      "tests/cases/short_reset_expected.hex",
+      "tests/cases/short_reset_stimulus.hex",
       "tests/cases/workload_apb.hex",
       "tests/cases/workload_expected.hex",
       "tests/cases/workload_stimulus.hex"
@@ -88,7 +97,10 @@
       "+test=frame_timer",
       "+test=config_switch",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=short_reset",
+      "+test=geometry_reset",
+      "+test=first_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,7 +12,8 @@ wherever a fix is listed. The overlaps of the schedule, the word widths, the mac
 smallest outline, the pin counts and the routing of the crossbar on M4 to M6 were recomputed and
 held. The figures below are for the six lanes that the plan had at the time, unless a finding says
 otherwise. The block is now built with five (R15). Later work that changes the architecture goes
-through the same review.
+through the same review. A second reading of the plan on the same terms added R16 to R18, each
+with a directed test. None of them needed a change to the design.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +157,38 @@ through the same review.
        outline follows from the measured cell area.
      - cell counts of each unit in ``runs/trial_synthesis.rst``, routed timing of both loops in
        ``runs/signoff_first_pass.rst``
+
+   * - R16
+     - A core reset of 5 ns falls between two ``pclk`` edges while an APB access waits for the
+       core. If the APB side missed it, the core would wait for the request to fall and the APB
+       side for an acknowledge, and ``apb_pready`` would stay low until ``presetn``.
+     - high
+     - None needed. The core keeps its ready flag low for 24 ``clk`` cycles after any reset that it
+       samples, so the APB side always sees it, ends the access with an error and drops the
+       request. The minimum reset width (one ``clk`` cycle) and the bound on the error response
+       are now stated.
+     - bench run ``short_reset`` (5 ns and one-cycle pulses at 30 phases of a read and a write,
+       each followed by an access at the documented recovery edge)
+   * - R17
+     - After a core reset the frame count passes slot 0 in cycles 25 and 50 before the first
+       accepted crossing's window in cycle 75. A ``cluster_first`` pulse there would make a
+       receiver that counts pulses from the reset label every later cluster two crossings late.
+     - medium
+     - None needed. Only boundaries of crossings that started after synchronisation open a window.
+       The interface now says that ``cluster_first`` stays 0 until cycle 75 of the first accepted
+       crossing.
+     - a check in every bench run after every core reset, and bench run ``first_window`` (six
+       resets in mid-traffic)
+   * - R18
+     - A core reset just after the core has written a geometry word ends the ``GEOM_HIGH`` write
+       with an error. Software and the reference model keep the old word while the RAM holds the
+       new one, and the lane would be enabled with geometry that differs from the record.
+     - medium
+     - The interface now says that such a word holds either value and must be written again
+       before its lane is enabled. The reference model keeps it unsettled, accepts either value on
+       a read, and refuses to enable the lane until it is rewritten.
+     - bench run ``geometry_reset`` (48 trials, 30 of which left the new word after an error),
+       model tests
 
 Smaller points were taken into the plan without a separate finding. Counters saturate,
 because up to LANES events can arrive in one cycle. The accumulators of E times x and E times y

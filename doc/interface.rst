@@ -55,7 +55,7 @@ Ports
      - out
      - 1
      - clk
-     - 1 in slot 0 of each output window, with or without clusters
+     - 1 in slot 0 of each output window, with or without clusters, and never outside a window
    * - ``cluster_word``
      - out
      - 72
@@ -231,8 +231,13 @@ word. Slots without a word cost nothing and leave the schedule unchanged. The fi
 are accepted only on lanes whose ``LANE_ENABLE`` bit was 1 in cycle 1 of the crossing.
 
 For the crossing whose frame begins in cycle 0, ``cluster_first`` is 1 in cycle 75 and the window
-carries slot k in cycle 75 + k, k = 0 to 15. Slot k holds the cluster of seed k, and seeds are
-numbered in ascending bin order. Between windows (cycles 91 to 99 of each crossing) and in the
+carries slot k in cycle 75 + k, k = 0 to 15. After a core reset the first window is that of the
+first accepted crossing. If its ``lane_bx_start`` is in cycle 0, ``cluster_first`` stays 0 in
+cycles 25 and 50, where the frame count passes slot 0 of crossings that started before the timer
+was synchronised, and the first pulse is in cycle 75. Each pulse after that belongs to the next
+accepted crossing, so you can number the windows from the first pulse after the reset.
+
+Slot k holds the cluster of seed k, and seeds are numbered in ascending bin order. Between windows (cycles 91 to 99 of each crossing) and in the
 unused slots of a window, ``cluster_valid`` is 0 and ``cluster_word`` is 0. The bus has no
 back-pressure. The function that produces the sums is given in "Bottrop-CLU specification",
 section "Function per crossing".
@@ -266,7 +271,10 @@ An access fails, with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, in these cases
 * it was pending when a core reset began and not yet acknowledged by the core.
 
 A failed access has no effect. The one exception is a geometry write that the core had already
-performed when a core reset began, which stays in the RAM.
+performed when a core reset began, which stays in the RAM. The error does not tell such a write
+from one that never reached the RAM, so after a ``GEOM_HIGH`` write that ends with
+``apb_pslverr`` around a core reset, the word at that index holds either its old or its new value.
+Write the word again before you enable its lane. Until then a read of it may return either value.
 
 A write to ``ID`` or ``STATUS`` is ignored and ends without error.
 

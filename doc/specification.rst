@@ -357,8 +357,11 @@ During the reset the cluster outputs are 0, and APB accesses to the core end wit
 A request still pending when the reset ends is treated as stale. The core answers it with an error
 and no effect, and acts on requests again only after it has seen the request line low. The ready
 flag of the core stays low for 24 ``clk`` cycles after the internal reset ends. This lets the APB
-side see even a one-cycle reset and refuse an access that it had taken but not yet passed on. The
-APB domain keeps running throughout.
+side see even a one-cycle reset and refuse an access that it had taken but not yet passed on. A
+reset of any length that the core samples, down to one ``clk`` cycle and so shorter than a ``pclk``
+period, therefore ends a pending access with an error. The APB side drops its request on that
+error, and the core waits for the request to be low before it sets its ready flag again, so
+neither side can wait for the other. The APB domain keeps running throughout.
 
 APB reset alone
 ---------------
@@ -387,7 +390,8 @@ When the ports accept traffic again
    * - ``apb_*`` after ``rst_n``
      - an access is served when its setup phase is sampled at or after the seventh rising ``pclk``
        edge after ``rst_n`` rises. When a request was pending across the reset, the same count
-       starts at the error response to that request. An access that starts earlier either is served
+       starts at the ``pclk`` edge that raises ``apb_pready`` for the error response to that
+       request. That response comes by the fifth rising ``pclk`` edge after ``rst_n`` rises. An access that starts earlier either is served
        or ends with ``apb_pslverr`` and no effect.
    * - ``apb_*`` after ``presetn``
      - an access is served when its setup phase is sampled at or after the third rising ``pclk``
@@ -395,7 +399,8 @@ When the ports accept traffic again
        before the reset.
 
 A reset input that changes close to a clock edge may be seen one edge later. The outputs take
-their reset values from the third rising edge that samples the reset input low.
+their reset values at the third rising edge, counted from the first one that samples the reset
+input low, so a reset that is sampled low only once still takes effect.
 
 Clock-domain crossings
 ----------------------

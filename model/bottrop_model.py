@@ -308,11 +308,30 @@ COUNTER_BASE = 0x020
 ID_VALUE = 0x434C0100
 
 
+@dataclass(frozen=True)
+class Unsettled:
+    """A value that may be any of several, where None stands for undefined RAM contents."""
+    values: tuple
+
+    def allows(self, value):
+        return None in self.values or value in self.values
+
+    def half(self, shift):
+        return Unsettled(tuple(None if value is None else (value >> shift) & 0xFFFFFFFF
+                               for value in self.values))
+
+
+class GeometryUnsettled(ValueError):
+    pass
+
+
 class RegisterFile:
     """Core-side registers as seen over APB, in the order the accesses complete.
 
     Counter reads and STATUS are answered by the caller, so read() returns the
-    strings "counter" and "status" for them.
+    strings "counter" and "status" for them. A geometry word that a GEOM_HIGH write
+    ended by a core reset may have reached is kept as Unsettled until the next
+    GEOM_HIGH write to its index.
     """
 
     def __init__(self, lanes):
@@ -334,6 +353,21 @@ class RegisterFile:
     def window_blocked(self):
         return self.geom_lane >= self.lanes or (self.lane_enable >> self.geom_lane) & 1 == 1
 
+    def unsettled(self, lane):
+        return sorted(index for index, word in self.geometry[lane].items() if isinstance(word, Unsettled))
+
+    def write_ended_by_reset(self, address, data):
+        """A write that ends with an error because a core reset began while it was pending."""
+        offset = address & 0xFFC
+        if offset == GEOM_HIGH and not self.window_blocked():
+            words = self.geometry[self.geom_lane]
+            old = words.get(self.geom_index)
+            values = old.values if isinstance(old, Unsettled) else (old,)
+            new = (data << 32) | self.held_low
+            if new not in values:
+                words[self.geom_index] = Unsettled(values + (new,))
+        self.reset()
+
     def read(self, address):
         offset = address & 0xFFC
         if offset == ID:
@@ -350,6 +384,9 @@ class RegisterFile:
             if self.window_blocked():
                 return 0, 1
             word = self.geometry[self.geom_lane][self.geom_index]
+            if isinstance(word, Unsettled):
+                self.held_high = word.half(32)
+                return word.half(0), 0
             self.held_high = word >> 32
             return word & 0xFFFFFFFF, 0
         if offset == GEOM_HIGH:
@@ -371,7 +408,11 @@ class RegisterFile:
             self.threshold = data & 0xFFFFF
             return 0, None
         if offset == LANE_ENABLE:
-            self.lane_enable = data & ((1 << self.lanes) - 1)
+            enable = data & ((1 << self.lanes) - 1)
+            for lane in range(self.lanes):
+                if (enable >> lane) & 1 and self.unsettled(lane):
+                    raise GeometryUnsettled(f"lane {lane} enabled before cells {self.unsettled(lane)} were rewritten")
+            self.lane_enable = enable
             return 0, None
         if offset == GEOM_INDEX:
             self.geom_lane = (data >> 8) & 0x7

@@ -15,6 +15,12 @@ module bottrop_clu_tb;
   localparam int FRAME = 25;
   localparam int WINDOW_OFFSET = 75;
   localparam int ACCESS_TIMEOUT = 400;
+  localparam int ACCESS_EDGES = 16;
+
+  // An access pending at a core reset is answered by the fifth rising pclk edge after rst_n rises. The core
+  // leaves reset within three clk edges, and its answer or ready flag crosses two pclk flops into a registered
+  // response. That takes four edges, and one more is allowed for the core to answer.
+  localparam int RESET_RESPONSE_EDGES = 5;
   localparam int ERROR_LIMIT = 20;
   localparam real PCLK_PHASE_NS = 3.333;
   localparam real PCLK_HALF_NS = 5.0;
@@ -37,6 +43,12 @@ module bottrop_clu_tb;
   localparam byte OP_APB_RESET_READ = 15;
   localparam byte OP_TEST_MODE = 16;
   localparam byte OP_READ_UNLIKE = 17;
+  localparam byte OP_SHORT_RESET_WRITE = 18;
+  localparam byte OP_SHORT_RESET_READ = 19;
+  localparam byte OP_RESET_THEN_WRITE = 20;
+  localparam byte OP_RESET_THEN_READ = 21;
+  localparam byte OP_RECOVER = 22;
+  localparam byte OP_READ_EITHER = 23;
   localparam byte OP_END = 8'hFF;
 
   // Ports
@@ -133,6 +145,21 @@ module bottrop_clu_tb;
   real measured_first_ns = 0.0;
   real measured_last_ns = 0.0;
   longint unsigned accesses = 0;
+
+  // Short core resets driven by the APB script
+  longint unsigned pclk_edges = 0;
+  longint unsigned reset_fall_edge = 0;
+  longint unsigned reset_rise_edge = 0;
+  longint unsigned response_edge = 0;
+  bit reset_pulse_done = 1'b1;
+  bit last_failed = 1'b0;
+  bit last_either_new = 1'b0;
+  int reset_trials = 0;
+  int reset_failed = 0;
+  int reset_served = 0;
+  int reset_after_response = 0;
+  int latest_response = -100;
+  int either_outcome [2][2] = '{'{0, 0}, '{0, 0}};
 
   task automatic fail(input string message);
     errors++;
@@ -276,6 +303,61 @@ module bottrop_clu_tb;
     end
   end
 
+  // Check the first window after a core reset. The cluster outputs stay 0 from the reset to cycle 75 of the
+  // first accepted crossing, and cluster_first rises exactly then.
+  bit previous_low = 1'b0;
+  int edges_from_low = 3;
+  int high_edges = 0;
+  bit first_armed = 1'b0;
+  bit first_known = 1'b0;
+  longint unsigned first_zero = 0;
+  int first_windows = 0;
+
+  always @(posedge clk) begin
+    if (loaded) begin
+      if (!rst_n && !previous_low)
+        edges_from_low = 0;
+      else if (edges_from_low < 3)
+        edges_from_low++;
+      previous_low = !rst_n;
+
+      // Outputs take their reset values at the third edge from the first low sample
+      if (edges_from_low == 2)
+        first_armed = 1'b1;
+
+      // Words are accepted from the first pulse at or after the third edge that samples rst_n high
+      if (!rst_n) begin
+        high_edges = 0;
+        first_known = 1'b0;
+      end else if (high_edges < 3)
+        high_edges++;
+      if (first_armed && !first_known && high_edges >= 3 && lane_bx_start) begin
+        first_known = 1'b1;
+        first_zero = driven_cycle;
+      end
+    end
+  end
+
+  task automatic check_first_window(input longint unsigned now);
+    if (!first_armed)
+      return;
+    if (first_known && now == first_zero + WINDOW_OFFSET) begin
+      if (cluster_first !== 1'b1)
+        fail($sformatf("no cluster_first in cycle 75 of the first crossing after the reset (cycle 0 at %0d)",
+                       first_zero));
+      $display("cycle %0d: first window after the core reset, cycle 75 of the crossing from %0d", now, first_zero);
+      first_windows++;
+      first_armed = 1'b0;
+    end else if ({cluster_first, cluster_valid, cluster_word} !== '0) begin
+      if (first_known)
+        fail($sformatf("cluster outputs %0d cycles after cycle 0 of the first crossing after the reset (at %0d): %s",
+                       now - first_zero, first_zero, describe({cluster_first, cluster_valid, cluster_word})));
+      else
+        fail($sformatf("cluster outputs after a core reset, before the first accepted crossing: %s",
+                       describe({cluster_first, cluster_valid, cluster_word})));
+    end
+  endtask
+
   task automatic check_crossing_timing(input longint unsigned now);
     if (cluster_first) begin
       if (crossing_zero.size() == 0)
@@ -413,6 +495,7 @@ module bottrop_clu_tb;
 
     if (!in_window && seen !== '0)
       fail($sformatf("outputs outside a window: %s", describe(seen)));
+    check_first_window(now);
     check_crossing_timing(now);
   endtask
 
@@ -501,6 +584,7 @@ module bottrop_clu_tb;
     end
     read_data = apb_prdata;
     error_response = apb_pslverr;
+    response_edge = pclk_edges;
     @(posedge pclk);
     @(negedge pclk);
     apb_psel = 1'b0;
@@ -537,6 +621,70 @@ module bottrop_clu_tb;
         override_rst_n = 1'b1;
       end
     join_none
+  endtask
+
+  always @(posedge pclk)
+    pclk_edges <= pclk_edges + 1;
+
+  // Core reset some time after the next rising pclk edge, of width_ns or of a number of clk cycles
+  task automatic short_reset(input real delay_ns, input real width_ns, input int cycles);
+    @(posedge pclk);
+    #(delay_ns);
+    if (cycles != 0)
+      @(negedge clk);
+    override_rst_n = 1'b0;
+    reset_fall_edge = pclk_edges;
+    clear_counters();
+    if (cycles != 0)
+      repeat (cycles) @(negedge clk);
+    else
+      #(width_ns);
+    override_rst_n = 1'b1;
+    reset_rise_edge = pclk_edges;
+  endtask
+
+  function automatic string pulse_name(input logic [7:0] flags, input int width);
+    if (flags[6])
+      return $sformatf("%0d clk cycle", width);
+    return $sformatf("%0.1f ns", real'(width) / 1000.0);
+  endfunction
+
+  // Judge an access around a short core reset
+  task automatic judge_reset_access(input bit write, input logic [11:0] address, input logic [31:0] read_data,
+                                    input logic error_response, input logic [31:0] expect_data,
+                                    input longint unsigned setup_edge, input string label);
+    int after_rise;
+    bit pending;
+    reset_trials++;
+    pending = response_edge > reset_fall_edge;
+    after_rise = int'(response_edge) - int'(reset_rise_edge);
+    if (!pending)
+      reset_after_response++;
+    else if (after_rise > latest_response)
+      latest_response = after_rise;
+    $display("%0.3f ns: %s: %s of %03h %s, response %0d pclk edges after rst_n rose", $realtime, label,
+             access_name(write), address, error_response ? "failed" : "served", after_rise);
+
+    // An access taken after the reset may be served in the usual time, any other answer follows the reset
+    if (setup_edge > reset_rise_edge && !error_response) begin
+      if (response_edge - setup_edge > ACCESS_EDGES)
+        fail($sformatf("%s of %03h served %0d pclk edges after its setup phase, more than %0d", access_name(write),
+                       address, response_edge - setup_edge, ACCESS_EDGES));
+    end else if (pending && after_rise > RESET_RESPONSE_EDGES)
+      fail($sformatf("%s of %03h answered %0d pclk edges after rst_n rose, more than %0d", access_name(write),
+                     address, after_rise, RESET_RESPONSE_EDGES));
+
+    if ((write || error_response) && read_data != 0)
+      fail($sformatf("PRDATA %08h on a write or error response at %03h", read_data, address));
+    if (error_response)
+      reset_failed++;
+    else begin
+      reset_served++;
+      if (!write && read_data != expect_data)
+        fail($sformatf("read of %03h around a core reset returned %08h, expected %08h", address, read_data,
+                       expect_data));
+    end
+    last_failed = error_response;
   endtask
 
   function automatic string access_name(input bit write);
@@ -645,6 +793,78 @@ module bottrop_clu_tb;
         #0.2;
       end
 
+      OP_SHORT_RESET_WRITE, OP_SHORT_RESET_READ: begin
+        bit write;
+        longint unsigned setup_edge;
+        write = kind == OP_SHORT_RESET_WRITE;
+        apb_setup(write, address, data);
+        setup_edge = pclk_edges + 1;
+        reset_pulse_done = 1'b0;
+        fork
+          begin
+            short_reset(real'(mask) / 1000.0, real'(parameter_value) / 1000.0, flags[6] ? parameter_value : 0);
+            reset_pulse_done = 1'b1;
+          end
+        join_none
+        apb_complete(read_data, error_response);
+        wait (reset_pulse_done);
+        judge_reset_access(write, address, read_data, error_response, expect_data, setup_edge,
+                           $sformatf("reset of %s %0.1f ns after the setup edge", pulse_name(flags, parameter_value),
+                                     real'(mask) / 1000.0));
+      end
+
+      OP_RESET_THEN_WRITE, OP_RESET_THEN_READ: begin
+        bit write;
+        write = kind == OP_RESET_THEN_WRITE;
+        short_reset(real'(mask) / 1000.0, real'(parameter_value) / 1000.0, flags[6] ? parameter_value : 0);
+
+        // Setup phase sampled by the first rising pclk edge after the reset
+        #0.5;
+        apb_setup(write, address, data);
+        apb_complete(read_data, error_response);
+        judge_reset_access(write, address, read_data, error_response, expect_data, reset_rise_edge + 1,
+                           $sformatf("first pclk cycle after a reset of %s", pulse_name(flags, parameter_value)));
+      end
+
+      // Wait until the next setup phase falls on the given pclk edge after rst_n rose or after the error response
+      OP_RECOVER: begin
+        longint unsigned target;
+        target = reset_rise_edge + data;
+        if (!flags[7] && last_failed && response_edge + data > target)
+          target = response_edge + data;
+        while (pclk_edges + 1 < target)
+          @(negedge pclk);
+        $display("%0.3f ns: next setup phase at pclk edge %0d after rst_n rose, %0d after the response", $realtime,
+                 pclk_edges + 1 - reset_rise_edge, pclk_edges + 1 - response_edge);
+      end
+
+      OP_READ_EITHER: begin
+        bit is_old;
+        bit is_new;
+        apb_setup(1'b0, address, 0);
+        apb_complete(read_data, error_response);
+        is_old = ((read_data ^ expect_data) & mask) == 0;
+        is_new = ((read_data ^ data) & mask) == 0;
+        if (error_response)
+          fail($sformatf("read of %03h after the recovery ended with PSLVERR", address));
+        else if (!is_old && !is_new)
+          fail($sformatf("read of %03h returned %08h, neither the old %08h nor the new %08h", address, read_data,
+                         expect_data, data));
+        else if (flags[3] && !last_failed && !is_new)
+          fail($sformatf("read of %03h returned the old %08h after the write of %08h ended without error", address,
+                         read_data, data));
+        else if (flags[4] && last_failed && !is_old)
+          fail($sformatf("read of %03h returned %08h from a write that failed", address, read_data));
+        else if (flags[5] && is_new != last_either_new)
+          fail($sformatf("read of %03h returned the %s half of a word whose other half was %s", address,
+                         is_new ? "new" : "old", last_either_new ? "new" : "old"));
+        if (!flags[5])
+          either_outcome[last_failed][is_new]++;
+        last_either_new = is_new;
+        $display("%0.3f ns: read of %03h returned the %s value %08h after a %s access", $realtime, address,
+                 is_new ? "new" : "old", read_data, last_failed ? "failed" : "served");
+      end
+
       OP_APB_RESET_WRITE, OP_APB_RESET_READ: begin
         $display("%0.3f ns: APB reset during the %s of %03h", $realtime,
                  access_name(kind == OP_APB_RESET_WRITE), address);
@@ -714,6 +934,15 @@ module bottrop_clu_tb;
     $display("%0d cycles, %0d windows checked, %0d configuration switches seen, %0d APB accesses", cycle,
              windows_checked, switches, accesses);
     $display("FIGURE latency_cycles %0d", max_latency);
+    $display("%0d first windows after a core reset checked", first_windows);
+    if (reset_trials != 0) begin
+      $display("%0d accesses around a short core reset: %0d failed, %0d served, %0d answered before the reset",
+               reset_trials, reset_failed, reset_served, reset_after_response);
+      $display("Latest answer to a pending access %0d pclk edges after rst_n rose", latest_response);
+    end
+    if (either_outcome[0][0] + either_outcome[0][1] + either_outcome[1][0] + either_outcome[1][1] != 0)
+      $display("Values read after them: %0d old and %0d new after an error, %0d new and %0d old after none",
+               either_outcome[1][0], either_outcome[1][1], either_outcome[0][1], either_outcome[0][0]);
     if (measured_windows != 0) begin
       if (measured_words != measured_accepted)
         fail($sformatf("%0d words sent in the measured crossings, the model accepted %0d", measured_words,

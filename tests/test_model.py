@@ -3,11 +3,14 @@
 import pathlib
 import sys
 
+import pytest
+
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "model"))
 
 from bottrop_model import (  # noqa: E402
-    FIELD_MAX, FIELD_MIN, GEOM_HIGH, GEOM_INDEX, GEOM_LOW, LANE_ENABLE, Config, CycleInput, Geometry,
-    RegisterFile, cluster_word, expand_energy, make_word, parity_good, process_crossing, simulate)
+    FIELD_MAX, FIELD_MIN, GEOM_HIGH, GEOM_INDEX, GEOM_LOW, LANE_ENABLE, THRESHOLD, Config, CycleInput,
+    Geometry, GeometryUnsettled, RegisterFile, Unsettled, cluster_word, expand_energy, make_word, parity_good,
+    process_crossing, simulate)
 
 LANES = 2
 
@@ -165,3 +168,80 @@ def test_lanes_sharing_a_bin_in_one_cycle():
     over = [[make_word(0, 63, 3)], [make_word(0, 1, 0)], [make_word(0, 63, 0), make_word(0, 1, 0)]]
     result = process_crossing(over, geometry, Config(4096, 0b111))
     assert result.seeds == [30] and fields(result.slots[0][1]) == (4097, 0, 0)
+
+
+def load_word(registers, lane, index, word):
+    registers.write(GEOM_INDEX, (lane << 8) | index)
+    registers.write(GEOM_LOW, word & 0xFFFFFFFF)
+    return registers.write(GEOM_HIGH, word >> 32)
+
+
+def cut_geometry_write(registers, lane, index, word):
+    registers.write(GEOM_INDEX, (lane << 8) | index)
+    registers.write(GEOM_LOW, word & 0xFFFFFFFF)
+    registers.write_ended_by_reset(GEOM_HIGH, word >> 32)
+
+
+def test_geometry_write_ended_by_reset_reads_either_word():
+    registers = RegisterFile(5)
+    old, new = 0x1111_2222_3333_4444, 0x5555_6666_7777_8888
+    load_word(registers, 2, 40, old)
+    registers.write(THRESHOLD, 99)
+    cut_geometry_write(registers, 2, 40, new)
+    assert registers.unsettled(2) == [40] and registers.threshold == 0xFFFFF
+    assert registers.read(GEOM_INDEX) == (0, 0)
+
+    registers.write(GEOM_INDEX, (2 << 8) | 40)
+    low, error = registers.read(GEOM_LOW)
+    assert error == 0 and isinstance(low, Unsettled)
+    assert low.allows(0x3333_4444) and low.allows(0x7777_8888) and not low.allows(0x3333_8888)
+    high, error = registers.read(GEOM_HIGH)
+    assert error == 0 and high.values == (0x1111_2222, 0x5555_6666)
+    assert registers.read(GEOM_INDEX) == ((2 << 8) | 41, 0)
+
+
+def test_geometry_rewrite_settles_the_word():
+    registers = RegisterFile(5)
+    load_word(registers, 2, 7, 0xAA)
+    cut_geometry_write(registers, 2, 7, 0xBB)
+    cut_geometry_write(registers, 2, 7, 0xCC)
+    registers.write(GEOM_INDEX, (2 << 8) | 7)
+    assert registers.read(GEOM_LOW)[0].values == (0xAA, 0xBB, 0xCC)
+
+    assert load_word(registers, 2, 7, 0xDD) == (0, (2, 7, 0xDD))
+    assert registers.unsettled(2) == []
+    registers.write(GEOM_INDEX, (2 << 8) | 7)
+    assert registers.read(GEOM_LOW) == (0xDD, 0)
+    assert registers.write(LANE_ENABLE, 0b00100) == (0, None)
+
+
+def test_unsettled_word_refuses_lane_enable():
+    registers = RegisterFile(5)
+    load_word(registers, 2, 3, 0x1234)
+    cut_geometry_write(registers, 2, 3, 0x5678)
+    assert registers.write(LANE_ENABLE, 0b11011) == (0, None)
+    with pytest.raises(GeometryUnsettled, match="lane 2"):
+        registers.write(LANE_ENABLE, 0b00100)
+    assert registers.lane_enable == 0b11011
+
+
+def test_cut_write_without_effect_leaves_the_word_settled():
+    registers = RegisterFile(5)
+    load_word(registers, 1, 9, 0x42)
+    cut_geometry_write(registers, 1, 9, 0x42)
+    registers.write(GEOM_INDEX, (1 << 8) | 9)
+    registers.write(LANE_ENABLE, 0b00010)
+    registers.write_ended_by_reset(GEOM_HIGH, 0x77)
+    registers.write(GEOM_INDEX, (1 << 8) | 9)
+    registers.write_ended_by_reset(LANE_ENABLE, 0b00010)
+    assert registers.unsettled(1) == [] and registers.lane_enable == 0
+    registers.write(GEOM_INDEX, (1 << 8) | 9)
+    assert registers.read(GEOM_LOW) == (0x42, 0)
+
+
+def test_cut_write_over_undefined_ram_allows_any_value():
+    registers = RegisterFile(5)
+    cut_geometry_write(registers, 0, 200, 0x9_0000_0009)
+    registers.write(GEOM_INDEX, 200)
+    low = registers.read(GEOM_LOW)[0]
+    assert low.allows(0x9) and low.allows(0x12345678)

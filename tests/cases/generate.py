@@ -10,8 +10,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from bottrop_model import (  # noqa: E402
     BINS, COUNTERS, COUNTER_BASE, COUNTER_MAX, FRAME_CYCLES, GEOM_HIGH, GEOM_INDEX, GEOM_LOW, ID,
-    ID_VALUE, LANE_ENABLE, STATUS, THRESHOLD, WINDOW_SLOTS, Config, CycleInput, Geometry,
-    RegisterFile, make_word, simulate)
+    ID_VALUE, LANE_ENABLE, STATUS, THRESHOLD, THRESHOLD_RESET, WINDOW_SLOTS, Config, CycleInput, Geometry,
+    RegisterFile, Unsettled, make_word, simulate)
 
 LANES = 5
 ALL_LANES = (1 << LANES) - 1
@@ -36,14 +36,30 @@ OP_NOTE = 14
 OP_APB_RESET_READ = 15
 OP_TEST_MODE = 16
 OP_READ_UNLIKE = 17
+OP_SHORT_RESET_WRITE = 18
+OP_SHORT_RESET_READ = 19
+OP_RESET_THEN_WRITE = 20
+OP_RESET_THEN_READ = 21
+OP_RECOVER = 22
+OP_READ_EITHER = 23
 OP_END = 255
 
 FLAG_ERROR = 1
 FLAG_AFTER_RESET_RISE = 2
 FLAG_ANY_RESPONSE = 4
+FLAG_NEW_IF_SERVED = 8
+FLAG_OLD_IF_FAILED = 16
+FLAG_SAME_CHOICE = 32
+FLAG_CLOCK_CYCLES = 64
+FLAG_FROM_RISE = 128
 
+SHORT_RESETS = (OP_SHORT_RESET_WRITE, OP_SHORT_RESET_READ, OP_RESET_THEN_WRITE, OP_RESET_THEN_READ)
 ACCESSES = (OP_WRITE, OP_READ, OP_READ_COUNTER, OP_CORE_RESET_WRITE, OP_CORE_RESET_READ,
-            OP_APB_RESET_WRITE, OP_APB_RESET_READ, OP_READ_ID, OP_READ_UNLIKE)
+            OP_APB_RESET_WRITE, OP_APB_RESET_READ, OP_READ_ID, OP_READ_UNLIKE, OP_READ_EITHER) + SHORT_RESETS
+
+# The ports accept an access from the seventh rising pclk edge after a core reset (or its error response)
+RECOVERY_EDGES = 7
+PCLK_PS = 10000
 
 # Budget of one APB access in core cycles, for deadlines and the watchdog
 ACCESS_CYCLES = 120
@@ -244,6 +260,17 @@ class Run:
     def wait_pclk(self, count):
         self.op(OP_WAIT_PCLK, data=count)
 
+    def short_reset(self, kind, address, data=0, delay_ps=0, width_ps=0, cycles=0):
+        """An access with a core reset of width_ps, or of a number of clk cycles, delay_ps after a pclk edge."""
+        return self.op(kind, address, data, mask=delay_ps, param=cycles or width_ps,
+                       flags=FLAG_CLOCK_CYCLES if cycles else 0)
+
+    def recover(self, from_rise=False):
+        self.op(OP_RECOVER, data=RECOVERY_EDGES, flags=FLAG_FROM_RISE if from_rise else 0)
+
+    def read_either(self, address, flags=0, **extra):
+        return self.op(OP_READ_EITHER, address, flags=flags, **extra)
+
     def timed_write(self, address, data, cycle, accesses=1):
         self.wait_until(cycle)
         item = self.write(address, data)
@@ -285,6 +312,7 @@ class Run:
     def estimate(self):
         """Check every deadline against a pessimistic duration of each operation."""
         cost = {OP_CORE_RESET_WRITE: 150, OP_CORE_RESET_READ: 150}
+        cost.update(dict.fromkeys(SHORT_RESETS, 150))
         estimate = 0
         for item in self.ops:
             kind = item["kind"]
@@ -299,6 +327,8 @@ class Run:
                     f"{self.name}: APB script may reach cycle {estimate} before the bound {item['data']}"
             elif kind == OP_WAIT_PCLK:
                 estimate += 11 * item["data"]
+            elif kind == OP_RECOVER:
+                estimate += 11 * (item["data"] + 3)
             elif kind == OP_TEST_MODE:
                 estimate += 11 * 5
             elif kind == OP_CORE_RESET_PULSE:
@@ -361,6 +391,28 @@ class Run:
             before = registers.config()
             if kind == OP_CORE_RESET_PULSE:
                 registers.reset()
+            elif kind == OP_SHORT_RESET_WRITE:
+                registers.write_ended_by_reset(item["address"], item["data"])
+            elif kind in (OP_SHORT_RESET_READ, OP_RESET_THEN_READ):
+                if kind == OP_RESET_THEN_READ:
+                    registers.reset()
+                data, _ = registers.read(item["address"])
+                assert isinstance(data, int), f"{self.name}: read around a reset needs a plain register"
+                item["expect"] = data
+                if kind == OP_SHORT_RESET_READ:
+                    registers.reset()
+            elif kind == OP_RESET_THEN_WRITE:
+                # Served or refused: a read with both values follows, then a plain write settles it
+                registers.reset()
+            elif kind == OP_READ_EITHER:
+                if "old" in item:
+                    item["expect"], item["data"] = item["old"], item["new"]
+                else:
+                    data, error = registers.read(item["address"])
+                    assert not error and isinstance(data, Unsettled) and len(data.values) == 2 and \
+                        None not in data.values and data.values[0] != data.values[1], \
+                        f"{self.name}: read of {item['address']:03x} has no two known values"
+                    item["expect"], item["data"] = data.values
             elif kind in (OP_CORE_RESET_WRITE, OP_CORE_RESET_READ) or item.get("not_ready") or \
                     item["flags"] & FLAG_AFTER_RESET_RISE:
                 item["flags"] |= FLAG_ERROR
@@ -377,6 +429,7 @@ class Run:
                     item["counter_clear"] = True
             elif kind in (OP_READ, OP_APB_RESET_READ, OP_READ_COUNTER, OP_READ_ID, OP_READ_UNLIKE):
                 data, error = registers.read(item["address"])
+                assert not isinstance(data, Unsettled), f"{self.name}: plain read of an unsettled word"
                 item["flags"] |= FLAG_ERROR if error else 0
                 if data == "status":
                     item["status"] = True
@@ -452,7 +505,7 @@ class Run:
 
         for item in self.ops:
             kind = item["kind"]
-            if kind in (OP_CORE_RESET_WRITE, OP_CORE_RESET_READ, OP_CORE_RESET_PULSE):
+            if kind in (OP_CORE_RESET_WRITE, OP_CORE_RESET_READ, OP_CORE_RESET_PULSE) + SHORT_RESETS:
                 assert not active(item["lo"], item["hi"]), f"{self.name}: dynamic core reset while frames run"
             if kind == OP_READ_COUNTER or item.get("counter_clear"):
                 for window in windows:
@@ -1235,7 +1288,187 @@ def apb_reset():
     return run
 
 
-RUNS = [workload, seed_sequence, cell_cases, geometry_window, frame_timer, config_switch, core_reset, apb_reset]
+def quiet_start(run):
+    """Reset and hold the lanes at a barrier, with the frame timer idle, for resets that the APB script drives."""
+    run.core_reset(16)
+    run.idle(8)
+    barrier = run.barrier()
+    run.wait_until(run.barriers[barrier])
+    run.op(OP_READ_ID, ID, expect=ID_VALUE | LANES)
+    return barrier
+
+
+def quiet_end(run, barrier, draw):
+    run.note("traffic")
+    run.load_cells()
+    run.write(THRESHOLD, 600)
+    run.write(LANE_ENABLE, ALL_LANES)
+    run.release(barrier)
+    traffic_crossings(run, 6, draw)
+    run.finish()
+
+
+def short_reset():
+    run = Run("short_reset", 909)
+    random_table(run, 12)
+    draw = random_traffic(run, words_per_lane=(6, 12), hot_count=(4, 8))
+    barrier = quiet_start(run)
+
+    # Pulse 5 ns, then one clk cycle, inside one pclk period of an access, up to its last cycle
+    run.note("reset in access")
+    value = 0x100
+    for width_ps, cycles, offsets, periods in ((5000, 0, (500, 2500, 4500), 6), (0, 1, (500, 4500), 4)):
+        for edges in range(periods):
+            for offset in offsets:
+                delay = edges * PCLK_PS + offset
+                value += 1
+                run.write(THRESHOLD, value)
+                run.short_reset(OP_SHORT_RESET_READ, THRESHOLD, delay_ps=delay, width_ps=width_ps, cycles=cycles)
+                run.recover()
+                run.read(THRESHOLD)
+                run.read(LANE_ENABLE)
+                run.short_reset(OP_SHORT_RESET_WRITE, LANE_ENABLE, value & ALL_LANES | 1, delay_ps=delay,
+                                width_ps=width_ps, cycles=cycles)
+                run.recover()
+                run.read(LANE_ENABLE)
+                run.read(THRESHOLD)
+
+    # Start an access in the first pclk cycle after the reset
+    run.note("access after reset")
+    for width_ps, cycles in ((5000, 0), (0, 1)):
+        value += 1
+        run.write(THRESHOLD, value)
+        run.short_reset(OP_RESET_THEN_READ, THRESHOLD, delay_ps=1000, width_ps=width_ps, cycles=cycles)
+        run.recover(from_rise=True)
+        run.read(THRESHOLD)
+        value += 1
+        run.short_reset(OP_RESET_THEN_WRITE, THRESHOLD, value, delay_ps=1000, width_ps=width_ps, cycles=cycles)
+        run.recover(from_rise=True)
+        run.read_either(THRESHOLD, FLAG_NEW_IF_SERVED | FLAG_OLD_IF_FAILED, old=THRESHOLD_RESET, new=value)
+        run.write(THRESHOLD, value)
+        run.read(THRESHOLD)
+        run.short_reset(OP_RESET_THEN_WRITE, LANE_ENABLE, 0b10110 & ALL_LANES, delay_ps=1000, width_ps=width_ps,
+                        cycles=cycles)
+        run.recover(from_rise=True)
+        run.read_either(LANE_ENABLE, FLAG_NEW_IF_SERVED | FLAG_OLD_IF_FAILED, old=0, new=0b10110 & ALL_LANES)
+        run.write(LANE_ENABLE, 0)
+        run.read(LANE_ENABLE)
+
+    quiet_end(run, barrier, draw)
+    return run
+
+
+def geometry_reset():
+    run = Run("geometry_reset", 1010)
+    random_table(run, 8)
+    draw = random_traffic(run, words_per_lane=(4, 8), hot_count=(3, 6))
+    lane, first = 2, 64
+    trials = [(delay, 5000, 0) for delay in range(500, 40000, 1000)]
+    trials += [(delay, 0, 1) for delay in range(2500, 40000, 5000)]
+
+    def word_pair():
+        while True:
+            old, new = run.rng.getrandbits(64), run.rng.getrandbits(64)
+            if (old ^ new) & 0xFFFFFFFF and (old ^ new) >> 32:
+                return old, new
+
+    words = [word_pair() for _ in trials]
+    finals = [run.rng.getrandbits(64) for _ in trials]
+    barrier = quiet_start(run)
+
+    # Write known old words to consecutive cells of the lane
+    run.note("old words")
+    run.write(GEOM_INDEX, (lane << 8) | first)
+    for old, _ in words:
+        run.write(GEOM_LOW, old & 0xFFFFFFFF)
+        run.write(GEOM_HIGH, old >> 32)
+
+    # Cut the GEOM_HIGH write of each new word by a reset at a swept delay after its setup edge
+    run.note("cut writes")
+    for number, ((delay, width_ps, cycles), (old, new)) in enumerate(zip(trials, words)):
+        index = (lane << 8) | (first + number)
+        run.write(GEOM_INDEX, index)
+        run.write(GEOM_LOW, new & 0xFFFFFFFF)
+        run.short_reset(OP_SHORT_RESET_WRITE, GEOM_HIGH, new >> 32, delay_ps=delay, width_ps=width_ps, cycles=cycles)
+        run.recover()
+        run.write(GEOM_INDEX, index)
+        run.read_either(GEOM_LOW, FLAG_NEW_IF_SERVED)
+        run.read_either(GEOM_HIGH, FLAG_NEW_IF_SERVED | FLAG_SAME_CHOICE)
+
+    # Rewrite every word, read it back, then enable the lane
+    run.note("rewrite")
+    run.write(GEOM_INDEX, (lane << 8) | first)
+    for word in finals:
+        run.write(GEOM_LOW, word & 0xFFFFFFFF)
+        run.write(GEOM_HIGH, word >> 32)
+    run.write(GEOM_INDEX, (lane << 8) | first)
+    for _ in finals:
+        run.read(GEOM_LOW)
+        run.read(GEOM_HIGH)
+
+    quiet_end(run, barrier, draw)
+    return run
+
+
+def first_window():
+    run = Run("first_window", 1111)
+    random_table(run, 16)
+    draw = random_traffic(run, words_per_lane=(8, 16), hot_count=(6, 12))
+    run.start(threshold=600)
+    traffic_crossings(run, 5, draw)
+
+    def crossing_with_reset(low):
+        """One traffic crossing with rst_n low in the frame positions of low."""
+        lane_words = draw(run.rng)
+        start = run.now()
+        for position in range(FRAME_CYCLES):
+            words = {lane: lane_words[lane][position] for lane in range(LANES) if position < len(lane_words[lane])}
+            run.cycle(bx=1 if position == 0 else 0, valid=set(words), words=words, rst_n=0 if position in low else 1)
+        run.resets.append((start + low[0], start + low[-1] + 1))
+
+    # Reset for five cycles while a window is sent, well before the next pulse
+    run.wait_until(run.now())
+    run.note("reset in traffic")
+    crossing_with_reset(range(10, 15))
+    traffic_crossings(run, 5, draw)
+
+    # Put the next pulse on the third edge that samples rst_n high, then on the second
+    crossing_with_reset(range(20, 23))
+    traffic_crossings(run, 5, draw)
+    crossing_with_reset(range(21, 24))
+    traffic_crossings(run, 6, draw)
+
+    # Reset for one cycle
+    crossing_with_reset(range(12, 13))
+    traffic_crossings(run, 5, draw)
+
+    # Reset for forty cycles and resume the frames 13 cycles out of the old phase
+    lane_words = draw(run.rng)
+    first_low = run.now() + 5
+    for position in range(50):
+        words = {lane: lane_words[lane][position] for lane in range(LANES) if position < len(lane_words[lane])}
+        run.cycle(bx=1 if position in (0, 25) else 0, valid=set(words), words=words,
+                  rst_n=0 if 5 <= position < 45 else 1)
+    run.resets.append((first_low, first_low + 40))
+    run.idle(13)
+    traffic_crossings(run, 5, draw)
+
+    # Reset in traffic and configure the lanes before the first pulse of full crossings
+    crossing_with_reset(range(8, 13))
+    reset_end = run.now()
+    for _ in range(FRAME_CYCLES * 24):
+        run.cycle(valid=set(range(LANES)))
+    run.wait_until(reset_end + 150)
+    run.write(THRESHOLD, 600)
+    run.write(LANE_ENABLE, ALL_LANES)
+    run.deadline(reset_end + 150 + 3 * ACCESS_CYCLES)
+    traffic_crossings(run, 6, draw)
+    run.finish()
+    return run
+
+
+RUNS = [workload, seed_sequence, cell_cases, geometry_window, frame_timer, config_switch, core_reset, apb_reset,
+        short_reset, geometry_reset, first_window]
 
 
 def main():
