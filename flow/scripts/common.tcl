@@ -113,3 +113,23 @@ proc report_clock_arrivals {label} {
     }
   }
 }
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# An SRAM's Liberty can declare registers, so SRAM clock pins are left out by hand.
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}

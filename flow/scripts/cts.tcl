@@ -47,7 +47,7 @@ foreach clock_port {clk pclk} {
   set dbu [$block getDbUnitsPerMicron]
   set root [insert_buffer -buffer_cell $root_master -net [$net getName] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${clock_port}_root -net_name ${clock_port}_root]
+    -buffer_name ${clock_port}_root -net_name ${clock_port}_root_net]
   progress "root buffer [get_full_name $root] on $clock_port"
 }
 detailed_placement
@@ -76,26 +76,6 @@ proc input_iterm {inst} {
     }
   }
   return ""
-}
-
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# An SRAM's Liberty can declare registers, so SRAM clock pins are left out by hand.
-proc register_clock_pins {} {
-  set pins {}
-  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
 }
 
 # Leaf buffers below a net, through buffers only, so that gated branches are left out
@@ -277,7 +257,7 @@ dict for {name branch} $branches {
     lassign [box_center [$head_inst getBBox]] x y
     insert_buffer -buffer_cell $delay_cell -load_pins $head \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkdelay -net_name clkdelay
+      -buffer_name clkdelay -net_name clkdelay_net
     incr added
     set mean [mean_arrival $sinks slow]
   }
@@ -316,7 +296,7 @@ dict for {name count} $plan {
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkdelay -net_name clkdelay
+      -buffer_name clkdelay -net_name clkdelay_net
   }
   incr leaf_buffers $count
 }

@@ -61,7 +61,11 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# A stack from M5 to M8 as one array leaves an M6 piece as tall as the M8 strap, and M6 may be at most
+# 640 nm tall. Split cuts give each cut its own 54 nm landing on M6 and M7, 120 nm apart, which keeps the
+# drop estimate of full arrays (2.2 %). Arrays cut to four rows would double it.
+set stack_cuts {-cut_pitch {0.08 0.08} -split_cuts {M6 0.12 M7 0.12}}
+add_pdn_connect -grid core -layers {M5 M8} {*}$stack_cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Memory grids: M5 pairs across each memory to its M4 supply bars and up to M8, every 1.344 um over a
@@ -86,7 +90,7 @@ foreach {master pitch_tracks} [list $::pnr(geometry_master) 42 $::pnr(buffer_mas
     -pitch [expr {$pitch_tracks * $m7_pitch}] -offset $offset -starts_with POWER
   add_pdn_connect -grid $master -layers {M4 M5}
   add_pdn_connect -grid $master -layers {M5 M6}
-  add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch {0.08 0.08}
+  add_pdn_connect -grid $master -layers {M5 M8} {*}$stack_cuts
 }
 
 pdngen
@@ -99,18 +103,28 @@ set landings 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach sbox [$swire getWires] {
+      # Split cuts add a short piece of M7 over each cut, which is held to the same tracks.
       if {![$sbox isVia]} {
-        if {[[$sbox getTechLayer] getName] eq $::pnr(reserved_layer)} {
+        if {[[$sbox getTechLayer] getName] ne $::pnr(reserved_layer)} {
+          continue
+        }
+        if {[$sbox yMax] - [$sbox yMin] > 1000} {
           stage_error "$name has a strap on $::pnr(reserved_layer)"
         }
-        continue
+        set boxes [list [list 0 $sbox]]
+      } else {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {$via eq "NULL"} {
+          continue
+        }
+        lassign [$sbox getViaXY] via_x via_y
+        set boxes [lmap box [$via getBoxes] {list $via_x $box}]
       }
-      set via [$sbox getBlockVia]
-      if {$via eq "NULL"} {
-        continue
-      }
-      lassign [$sbox getViaXY] via_x via_y
-      foreach box [$via getBoxes] {
+      foreach item $boxes {
+        lassign $item via_x box
         if {[[$box getTechLayer] getName] ne $::pnr(reserved_layer)} {
           continue
         }

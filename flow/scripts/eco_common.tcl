@@ -1,0 +1,218 @@
+# Edits on a routed layout
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+# Extract the routed wires and annotate both corners
+proc extract_corners {label rules} {
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  set spef $::report_dir/$label.spef
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName /]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Record every cell's master and place, and every signal net's pins
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set connections [$net getName] [net_pins $net]
+  }
+  return [list $cells $connections]
+}
+
+# Outline and signal pin shapes of a master, to tell whether a swap keeps the wires valid
+proc master_footprint {name} {
+  set master [[ord::get_db] findMaster $name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [$mterm getName] [lsort $boxes]
+  }
+  return $shapes
+}
+
+proc same_footprint {first second} {
+  if {$first eq $second} {
+    return 1
+  }
+  if {![info exists ::footprints($first)]} {
+    set ::footprints($first) [master_footprint $first]
+  }
+  if {![info exists ::footprints($second)]} {
+    set ::footprints($second) [master_footprint $second]
+  }
+  return [expr {$::footprints($first) eq $::footprints($second)}]
+}
+
+# Legalize new and resized cells only
+# Cells that kept their master and place are locked, so only the edited ones can move.
+proc eco_legalize {snapshot} {
+  set cells [lindex $snapshot 0]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets whose pins were added, removed, moved or reshaped since the snapshot
+# A swap to a master of the same footprint, such as another threshold flavour, keeps its wires.
+proc eco_touched_nets {snapshot} {
+  lassign $snapshot cells connections
+  set block [ord::get_db_block]
+  set touched {}
+  set added 0
+  set changed 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $cells $name]} {
+      lassign [dict get $cells $name] old_master location
+      if {$location eq [$inst getLocation] && [same_footprint $old_master $master]} {
+        if {$old_master ne $master} {
+          incr kept
+        }
+        continue
+      }
+      incr changed
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  progress "$added cells added, $changed resized or moved, $kept swapped in place, [dict size $touched] nets touched"
+  return $touched
+}
+
+proc routed_net_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Reroute the touched nets and keep every other wire
+# The wires of the touched nets are destroyed before the incremental global route ends, so that it
+# routes them again and leaves the guides of the others as they are. The detailed router then keeps
+# every net that still has its wire.
+proc eco_reroute {touched label} {
+  set before [routed_net_count]
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  progress "wires of $destroyed of $before routed nets destroyed"
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::report_dir/${label}_congestion.rpt
+
+  set drc_report $::report_dir/${label}_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set antenna_nets [check_antennas -report_file $::report_dir/${label}_antenna.rpt]
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  progress "detailed route markers $markers, antenna violations on $antenna_nets nets, [routed_net_count] nets routed"
+  return [list $markers $antenna_nets]
+}
+
+# Register clock pins whose slew at the slow corner is over the limit, by driving cell
+proc slow_clock_leaves {limit} {
+  sta::worst_slack_cmd max
+  set leaves {}
+  foreach pin [register_clock_pins] {
+    set slew [sta::time_ui_sta [get_property $pin slew_max]]
+    if {$slew > $limit} {
+      set driver [driver_inst [[sta::sta_to_db_pin $pin] getNet]]
+      if {$driver ne ""} {
+        dict lappend leaves [$driver getName] $pin
+      }
+    }
+  }
+  return $leaves
+}
+
+# Upsize each leaf buffer whose registers see slow clock edges
+# The clock-pin slew limit is 60 ps at TT, and the slow corner is about 1.4 times slower, so the limit
+# here is 80 ps at SS on extracted wires.
+proc upsize_slow_leaves {} {
+  set limit [expr {[env_or CLOCK_PIN_SLEW_PS 80] * 1e-12}]
+  set sizes [env_or CLOCK_LEAF_SIZES {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+  set block [ord::get_db_block]
+  set upsized 0
+  dict for {name pins} [slow_clock_leaves $limit] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set position [lsearch -exact $sizes $master]
+    if {$position < 0 || $position == [llength $sizes] - 1} {
+      progress "clock leaf $name ($master) drives [llength $pins] slow clock pins and has no larger size"
+      continue
+    }
+    replace_cell $name [lindex $sizes [expr {$position + 1}]]
+    progress "clock leaf $name drives [llength $pins] slow clock pins, now [lindex $sizes [expr {$position + 1}]]"
+    incr upsized
+  }
+  return $upsized
+}
