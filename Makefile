@@ -17,7 +17,8 @@ include flow/synth.mk
 include flow/checks.mk
 
 .PHONY: all bench mutants coverage model-test netlist floorplan pdn place cts grt route eco finish views \
-        signoff early check-floorplan picture ci clean FORCE
+        kit-update eco-kit eco-finish eco-views signoff signoff-frozen signoff-eco early check-floorplan picture \
+        ci clean FORCE
 
 all: finish
 
@@ -40,7 +41,7 @@ $(eval $(call content_stamp,pdn,flow/scripts/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,place,flow/scripts/place.tcl flow/scripts/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,cts,flow/scripts/cts.tcl $(BACK_COMMON)))
 $(eval $(call content_stamp,route,flow/scripts/route.tcl $(BACK_COMMON)))
-$(eval $(call content_stamp,eco,flow/scripts/eco_repair.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,eco,flow/scripts/eco_repair.tcl flow/scripts/eco_common.tcl $(BACK_COMMON)))
 $(eval $(call content_stamp,finish,flow/scripts/finish.tcl $(BACK_COMMON)))
 
 # synthesis
@@ -82,8 +83,8 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb $(STAMPS)/route.sha
 $(PNR_DIR)/5_route_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sha
 	$(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(PNR_DIR)/eco.log; exit $${PIPESTATUS[0]}
 
-# The ECO stage is run by hand on a routed layout that needs it; FINISH_INPUT then names its output.
-FINISH_INPUT ?= $(PNR_DIR)/5_route.odb
+# The repair stage passes a routed layout that meets its limits through unchanged.
+FINISH_INPUT ?= $(PNR_DIR)/5_route_eco.odb
 
 $(FINAL_DIR)/bottrop_clu.odb: $(FINISH_INPUT) $(STAMPS)/finish.sha
 	INPUT_DB=$(FINISH_INPUT) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(PNR_DIR)/finish.log; exit $${PIPESTATUS[0]}
@@ -94,6 +95,36 @@ views: $(FINAL_DIR)/bottrop_clu.odb
 	CORNER=slow $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PNR_DIR)/views_slow.log; exit $${PIPESTATUS[0]}
 	CORNER=fast $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PNR_DIR)/views_fast.log; exit $${PIPESTATUS[0]}
 	cp $(FINAL_DIR)/bottrop_clu.gds $(BUILD)/views/bottrop_clu.gds
+
+# late kit update, taken by ECO on the frozen layout
+KIT_DIR := $(BUILD)/kit_update
+ECO_DIR := $(BUILD)/eco
+ECO_FINAL := $(ECO_DIR)/final
+KIT_ENV = SLOW_LIB_FILES="$$(cat $(KIT_DIR)/lib/slow.txt)" FAST_LIB_FILES="$$(cat $(KIT_DIR)/lib/fast.txt)" \
+  RC_TCL=$(KIT_DIR)/setRC.tcl RCX_RULES=$(KIT_DIR)/rcx_patterns.rules BANNED_CELLS=$(KIT_DIR)/banned_cells.txt \
+  PNR_DIR=$(ECO_DIR)/pnr
+
+$(eval $(call content_stamp,kit,eco/kit_update.py scripts/check_targets.py))
+$(eval $(call content_stamp,eco_kit,eco/kit_update.tcl flow/scripts/eco_common.tcl $(BACK_COMMON)))
+
+kit-update: $(KIT_DIR)/banned_cells.txt
+eco-kit: $(ECO_DIR)/pnr/kit_update.odb
+eco-finish: $(ECO_FINAL)/bottrop_clu.odb
+
+$(KIT_DIR)/banned_cells.txt: $(STAMPS)/kit.sha
+	$(PYTHON) eco/kit_update.py --out $(KIT_DIR)
+
+$(ECO_DIR)/pnr/kit_update.odb: $(FINAL_DIR)/bottrop_clu.odb $(KIT_DIR)/banned_cells.txt $(STAMPS)/eco_kit.sha
+	@mkdir -p $(ECO_DIR)/pnr
+	$(KIT_ENV) INPUT_DB=$(FINAL_DIR)/bottrop_clu.odb $(OPENROAD) eco/kit_update.tcl 2>&1 | tee $(ECO_DIR)/pnr/kit_update.log; exit $${PIPESTATUS[0]}
+
+$(ECO_FINAL)/bottrop_clu.odb: $(ECO_DIR)/pnr/kit_update.odb $(STAMPS)/finish.sha
+	$(KIT_ENV) INPUT_DB=$(ECO_DIR)/pnr/kit_update.odb FINAL_DIR=$(ECO_FINAL) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_DIR)/pnr/finish.log; exit $${PIPESTATUS[0]}
+
+eco-views: $(ECO_FINAL)/bottrop_clu.odb
+	$(KIT_ENV) CORNER=slow FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_DIR)/views $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_DIR)/pnr/views_slow.log; exit $${PIPESTATUS[0]}
+	$(KIT_ENV) CORNER=fast FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_DIR)/views $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_DIR)/pnr/views_fast.log; exit $${PIPESTATUS[0]}
+	cp $(ECO_FINAL)/bottrop_clu.gds $(ECO_DIR)/views/bottrop_clu.gds
 
 # function checks
 model-test:
@@ -116,12 +147,22 @@ check-floorplan: $(PNR_DIR)/4_place.odb
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
 
-# everything, from a clean checkout to GDS, then the whole sign-off
-signoff: finish views
+# everything, from a clean checkout to GDS and through the kit update, then the whole sign-off of both
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: finish views
 	signoff run $(CONFIG) --out $(BUILD)/signoff/bottrop_clu; status=$$?; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_DIR)/bottrop_clu.v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(FINAL_DIR)/bottrop_clu.odb || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	exit $$status
+
+signoff-eco: eco-finish eco-views
+	signoff run signoff/bottrop_clu_eco.toml --out $(BUILD)/signoff/bottrop_clu_eco; status=$$?; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ECO_FINAL)/bottrop_clu.v CHECKS_DIR=$(BUILD)/checks_eco || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(ECO_FINAL)/bottrop_clu.odb CHECKS_DIR=$(BUILD)/checks_eco || status=1; \
+	$(MAKE) --no-print-directory targets TARGETS_DESIGN=$(ECO_FINAL)/bottrop_clu.odb TARGETS_OPTIONS=--eco \
+	  TARGETS_BENCH_LOGS='$(BUILD)/signoff/bottrop_clu_eco/bench/run.test=*.log' || status=1; \
 	exit $$status
 
 # what CI runs on every landing
@@ -129,4 +170,5 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/synth $(PNR_DIR) $(FINAL_DIR) $(STAMPS) $(BUILD)/signoff_* $(BUILD)/checks
+	rm -rf $(BUILD)/synth $(PNR_DIR) $(FINAL_DIR) $(STAMPS) $(BUILD)/signoff_* $(BUILD)/checks $(BUILD)/checks_eco \
+	  $(KIT_DIR) $(ECO_DIR)

@@ -100,10 +100,10 @@ def read_netlist(path):
     return {"masters": {name: count for name, count in masters.items() if not name.startswith(PHYSICAL)}}
 
 
-def liberty_cells(pattern):
+def liberty_cells(pattern, liberty=LIBERTY):
     """Name, function list and kind of every cell in the Liberty files that match the pattern"""
     cells = {}
-    for path in sorted(glob.glob(os.path.join(LIBERTY, pattern))):
+    for path in sorted(glob.glob(os.path.join(liberty, pattern))):
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as handle:
             text = handle.read()
@@ -137,19 +137,19 @@ def and_or_invert(function):
     return not nand and not nor and 0 < ones < len(table), len(inputs)
 
 
-def banned_cells():
+def banned_cells(liberty=LIBERTY):
     """Drive-1 flip-flops, latches and clock gates of every Vt, and SLVT AOI/OAI cells of four or more inputs"""
-    sequential = liberty_cells("*SEQ_*_SS_*") | liberty_cells("*DFFHQN*_SS_*")
+    sequential = liberty_cells("*SEQ_*_SS_*", liberty) | liberty_cells("*DFFHQN*_SS_*", liberty)
     banned = {name for name, (_, kind) in sequential.items() if kind and re.search(r"x1_ASAP7_75t_\w+$", name)}
     compound = set()
-    for name, (functions, kind) in liberty_cells("*SLVT_SS_*").items():
+    for name, (functions, kind) in liberty_cells("*SLVT_SS_*", liberty).items():
         if kind or len(functions) != 1:
             continue
         inverted, inputs = and_or_invert(functions[0])
         if inverted and inputs >= 4:
             compound.add(name)
     if not banned or not compound:
-        raise RuntimeError(f"no cells derived from the Liberty files in {LIBERTY}")
+        raise RuntimeError(f"no cells derived from the Liberty files in {liberty}")
     return banned, compound
 
 

@@ -58,7 +58,7 @@ signoff_run() {
 mkdir -p "$BUILD" "$BAD"
 
 # model and function
-check model-tests python3 -m pytest -q tests/test_model.py
+check model-tests python3 -m pytest -q tests/test_model.py tests/test_kit_update.py
 check function signoff_run $CONFIG --only lock,design,bench,coverage,mutants --out $BUILD/signoff_ci
 
 # synthesis and layout through global placement
@@ -75,6 +75,7 @@ check_fails floorplan-targets-bad "FAIL tile_0" bash -c "openroad -no_init -no_s
 check_fails scan-sim-bad "FAIL 1 of 16 chains broken" bash -c "openroad -no_init -no_splash -exit tests/cases/damage_scan.tcl && python3 scripts/scan_shift_sim.py $BAD/scan_cut.odb --work $BAD/scan"
 check_fails reset-x-bad "FAIL" bash -c "sed -E 's/\\(rst_n\\)/(rst_n_cut)/g' $NETLIST > $BAD/reset_cut.v && python3 scripts/xcheck.py $BAD/reset_cut.v --work $BAD/xcheck"
 check_fails targets-bad "FAIL slvt_share" bash -c "sed -E 's/(_ASAP7_75t_)[RL]\\b/\\1SL/g' $NETLIST > $BAD/slvt.v && python3 scripts/check_targets.py $BAD/slvt.v --floorplan $BUILD/pnr/2_floorplan.odb --bench-log $BUILD/signoff_ci/bench/run.test=*.log"
+check_fails banned-cells-bad "FAIL banned_cells" python3 scripts/check_targets.py $PLACED --floorplan $BUILD/pnr/2_floorplan.odb --bench-log $BUILD/signoff_ci/bench/run.test=*.log --eco
 
 echo "ci: failed checks: ${missed[*]:-none}"
 echo "$passed passed, $failed failed"
