@@ -148,17 +148,18 @@ picture:
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # everything, from a clean checkout to GDS and through the kit update, then the whole sign-off of both
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 signoff: signoff-frozen signoff-eco
 
 signoff-frozen: finish views
-	signoff run $(CONFIG) --out $(BUILD)/signoff/bottrop_clu; status=$$?; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/bottrop_clu $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_DIR)/bottrop_clu.v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(FINAL_DIR)/bottrop_clu.odb || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 
 signoff-eco: eco-finish eco-views
-	signoff run signoff/bottrop_clu_eco.toml --out $(BUILD)/signoff/bottrop_clu_eco; status=$$?; \
+	signoff run signoff/bottrop_clu_eco.toml --out $(BUILD)/signoff/bottrop_clu_eco $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ECO_FINAL)/bottrop_clu.v CHECKS_DIR=$(BUILD)/checks_eco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(ECO_FINAL)/bottrop_clu.odb CHECKS_DIR=$(BUILD)/checks_eco || status=1; \
 	$(MAKE) --no-print-directory targets TARGETS_DESIGN=$(ECO_FINAL)/bottrop_clu.odb TARGETS_OPTIONS=--eco \

@@ -182,9 +182,9 @@ covered by scan.
 Hand-off views
 ==============
 
-``make views`` builds both sets of views from a clean checkout. The set of the frozen block goes
-to ``build/views/bottrop_clu/`` and the set of the late kit update to
-``build/views/bottrop_clu_eco/``. Both sets hold the files listed below.
+``make views`` builds the views of the frozen block in ``build/views/``, and ``make eco-views`` those
+of the late kit update in ``build/eco/views/``. Each target rebuilds what it needs from a clean
+checkout. Both sets hold the files listed below.
 
 .. list-table::
    :header-rows: 1
@@ -198,14 +198,17 @@ to ``build/views/bottrop_clu/`` and the set of the late kit update to
    * - ``bottrop_clu.lef``
      - abstract with outline, pins, the M8 and M9 supply straps and obstructions, with the
        reserved M7 tracks left free
-   * - ``bottrop_clu_ss.lib``, ``bottrop_clu_ff.lib``
-     - timing models at the slow and fast corners
+   * - ``bottrop_clu_slow.lib``, ``bottrop_clu_fast.lib``
+     - timing models at the slow and fast corners, each written in a session of its own
    * - ``bottrop_clu.v``
      - netlist after scan insertion, with the chains
-   * - ``bottrop_clu.spef``
-     - parasitics extracted from the routed block
+   * - ``bottrop_clu_slow.spef``, ``bottrop_clu_fast.spef``
+     - parasitics extracted from the routed block (the kit has one set of extraction rules, so both
+       are the same)
    * - ``bottrop_clu_func.sdc``, ``bottrop_clu_shift.sdc``
      - constraints of the two modes
+   * - ``bottrop_clu_model.sdc``
+     - the functional constraints that the timing models were written with, without driving cells
 
 The memory models are typical only. Timing figures that rest on them are estimates, and the
 Liberty models carry the clock-to-output of the memories with a 10 % derate.
