@@ -41,7 +41,7 @@ $(eval $(call content_stamp,pdn,flow/scripts/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,place,flow/scripts/place.tcl flow/scripts/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,cts,flow/scripts/cts.tcl $(BACK_COMMON)))
 $(eval $(call content_stamp,route,flow/scripts/route.tcl $(BACK_COMMON)))
-$(eval $(call content_stamp,eco,flow/scripts/eco_repair.tcl flow/scripts/eco_common.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,eco,flow/scripts/eco_repair.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(BACK_COMMON)))
 $(eval $(call content_stamp,finish,flow/scripts/finish.tcl $(BACK_COMMON)))
 
 # synthesis
@@ -80,8 +80,12 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/route.sha
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb $(STAMPS)/route.sha
 	ROUTE_STEPS=detail $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(PNR_DIR)/drt.log; exit $${PIPESTATUS[0]}
 
-$(PNR_DIR)/5_route_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sha
-	$(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(PNR_DIR)/eco.log; exit $${PIPESTATUS[0]}
+# Extraction runs in a session of its own, since it drops the router's patch wires in memory.
+$(PNR_DIR)/5_route.spef: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sha
+	INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(PNR_DIR)/extract.log; exit $${PIPESTATUS[0]}
+
+$(PNR_DIR)/5_route_eco.odb: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef $(STAMPS)/eco.sha
+	INPUT_SPEF=$(PNR_DIR)/5_route.spef $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(PNR_DIR)/eco.log; exit $${PIPESTATUS[0]}
 
 # The repair stage passes a routed layout that meets its limits through unchanged.
 FINISH_INPUT ?= $(PNR_DIR)/5_route_eco.odb
@@ -105,7 +109,7 @@ KIT_ENV = SLOW_LIB_FILES="$$(cat $(KIT_DIR)/lib/slow.txt)" FAST_LIB_FILES="$$(ca
   PNR_DIR=$(ECO_DIR)/pnr
 
 $(eval $(call content_stamp,kit,eco/kit_update.py scripts/check_targets.py))
-$(eval $(call content_stamp,eco_kit,eco/kit_update.tcl flow/scripts/eco_common.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,eco_kit,eco/kit_update.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(BACK_COMMON)))
 
 kit-update: $(KIT_DIR)/banned_cells.txt
 eco-kit: $(ECO_DIR)/pnr/kit_update.odb
@@ -114,9 +118,12 @@ eco-finish: $(ECO_FINAL)/bottrop_clu.odb
 $(KIT_DIR)/banned_cells.txt: $(STAMPS)/kit.sha
 	$(PYTHON) eco/kit_update.py --out $(KIT_DIR)
 
-$(ECO_DIR)/pnr/kit_update.odb: $(FINAL_DIR)/bottrop_clu.odb $(KIT_DIR)/banned_cells.txt $(STAMPS)/eco_kit.sha
+$(ECO_DIR)/pnr/frozen.spef: $(FINAL_DIR)/bottrop_clu.odb $(KIT_DIR)/banned_cells.txt $(STAMPS)/eco_kit.sha
 	@mkdir -p $(ECO_DIR)/pnr
-	$(KIT_ENV) INPUT_DB=$(FINAL_DIR)/bottrop_clu.odb $(OPENROAD) eco/kit_update.tcl 2>&1 | tee $(ECO_DIR)/pnr/kit_update.log; exit $${PIPESTATUS[0]}
+	$(KIT_ENV) INPUT_DB=$(FINAL_DIR)/bottrop_clu.odb OUTPUT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ECO_DIR)/pnr/extract.log; exit $${PIPESTATUS[0]}
+
+$(ECO_DIR)/pnr/kit_update.odb: $(FINAL_DIR)/bottrop_clu.odb $(ECO_DIR)/pnr/frozen.spef $(KIT_DIR)/banned_cells.txt $(STAMPS)/eco_kit.sha
+	$(KIT_ENV) INPUT_DB=$(FINAL_DIR)/bottrop_clu.odb INPUT_SPEF=$(ECO_DIR)/pnr/frozen.spef $(OPENROAD) eco/kit_update.tcl 2>&1 | tee $(ECO_DIR)/pnr/kit_update.log; exit $${PIPESTATUS[0]}
 
 $(ECO_FINAL)/bottrop_clu.odb: $(ECO_DIR)/pnr/kit_update.odb $(STAMPS)/finish.sha
 	$(KIT_ENV) INPUT_DB=$(ECO_DIR)/pnr/kit_update.odb FINAL_DIR=$(ECO_FINAL) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_DIR)/pnr/finish.log; exit $${PIPESTATUS[0]}

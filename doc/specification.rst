@@ -659,11 +659,22 @@ wrapper uses ``ICGx2``.
 The second change scales wire capacitance by 1.08 on M1 to M3 and by 1.05 on M4 to M7, for the
 flow and for sign-off extraction alike. M8 and M9 are not scaled.
 
-The ECO swaps each banned instance for an allowed cell of the same function, repairs timing under
-the new capacitance and reroutes only the nets it touched. It keeps the outline, the pins and the
-SRAM placement. Its sign-off configuration includes the same limits with a ``[frozen]`` table, and
-its targets also require zero banned instances. Any RTL or test change for the ECO is a patch that
-the build applies to a copy, which keeps the frozen database reproducible.
+``eco/kit_update.py`` writes the updated copy of the kit into ``build/kit_update``. The banned cells
+stay in its Liberty files, marked ``dont_use``, so that the frozen netlist can still be read
+against the updated kit. The capacitance columns of the extraction rules and the layer
+capacitances of the flow are scaled, and every resistance is left as it is.
+
+The ECO (``eco/kit_update.tcl``) starts from the finished frozen database. It replaces each banned
+instance in place. A drive-1 register takes the drive-2 cell of its flavour, which is one site
+wider and fills the free site that the frozen placement keeps to the right of every drive-1 scan
+flop. A banned SLVT gate takes the LVT cell of the same function, which has the same footprint, so
+its wires stay. Setup is then repaired under the new capacitance by threshold-voltage and pin swaps
+only, so that no frozen cell is moved, hold by added buffers, and clock leaf buffers with slow edges
+are sized up. Only the nets whose pins changed are routed again. The ECO keeps the outline, the
+pins, the ports and the place of every frozen cell, the SRAMs among them. Its sign-off
+configuration includes the same limits with a ``[frozen]`` table and corners that read the
+updated kit, and the project's target check also requires zero banned instances. The kit update
+changes no function, so it needs no RTL or test patch.
 
 
 Sizes and margins

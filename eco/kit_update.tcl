@@ -4,8 +4,9 @@ set ::stage kit_update
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts eco_common.tcl]
 
 # The session reads the updated Liberty, wire capacitance and extraction rules that eco/kit_update.py
-# wrote, through SLOW_LIB_FILES, FAST_LIB_FILES, RC_TCL and RCX_RULES.
-foreach name {SLOW_LIB_FILES FAST_LIB_FILES RC_TCL RCX_RULES BANNED_CELLS} {
+# wrote, through SLOW_LIB_FILES, FAST_LIB_FILES, RC_TCL and RCX_RULES, and the frozen layout's
+# parasitics under the new rules through INPUT_SPEF.
+foreach name {SLOW_LIB_FILES FAST_LIB_FILES RC_TCL RCX_RULES BANNED_CELLS INPUT_SPEF} {
   if {[env_or $name ""] eq ""} {
     stage_error "$name is not set; run make kit-update first"
   }
@@ -29,14 +30,16 @@ if {[dict size $banned] == 0} {
 }
 progress "[dict size $banned] cells banned by the update"
 
+# Time the frozen wires under the new capacitance
+# The SPEF comes from a session of its own, because extracting here would drop the router's patch
+# wires of every net that is not rerouted.
+annotate_corners $::env(INPUT_SPEF)
+report_clock_arrivals kit_start
+report_design_state kit_start
+
 remove_fillers
 set_routing_layers -signal $::pnr(min_layer)-$::pnr(max_layer) -clock $::pnr(min_clock_layer)-$::pnr(max_layer)
 global_route -start_incremental
-
-# Time the frozen wires under the new capacitance
-extract_corners kit_start $rules
-report_clock_arrivals kit_start
-report_design_state kit_start
 set snapshot [eco_snapshot]
 
 # Replace the banned cells
@@ -88,10 +91,9 @@ check_placement -verbose
 progress "banned cells replaced in place"
 
 # Repair under the new capacitance
-# Setup is repaired by threshold voltage and pin swaps, which keep every cell in its place, and hold by
-# buffers. A larger cell could push a frozen neighbour aside. The updated Liberty marks the banned
-# cells dont_use.
-extract_corners kit_swapped $rules
+# The frozen wires' parasitics stand in for those of the swapped pins. Setup is repaired by threshold
+# voltage and pin swaps, which keep every cell in its place, and hold by buffers. A larger cell could
+# push a frozen neighbour aside. The updated Liberty marks the banned cells dont_use.
 report_design_state kit_swapped
 upsize_slow_leaves
 repair_design -slew_margin 10 -cap_margin 10

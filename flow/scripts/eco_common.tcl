@@ -2,7 +2,20 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
+# Annotate both corners from a SPEF written by flow/scripts/extract.tcl
+proc annotate_corners {spef} {
+  if {![file exists $spef]} {
+    stage_error "parasitics $spef not found"
+  }
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  progress "parasitics read from $spef"
+}
+
 # Extract the routed wires and annotate both corners
+# Extraction drops the router's patch wires in memory, so it follows the last write of the database.
 proc extract_corners {label rules} {
   estimate_parasitics -placement
   define_process_corner -ext_model_index 0 X

@@ -9,14 +9,8 @@ set block [ord::get_db_block]
 set output [env_or OUTPUT_DB $::pnr_dir/5_route_eco.odb]
 set rules [env_or RCX_RULES $::platform_dir/rcx_patterns.rules]
 
-remove_fillers
-
-# Follow the edits in the global router
-set_routing_layers -signal $::pnr(min_layer)-$::pnr(max_layer) -clock $::pnr(min_clock_layer)-$::pnr(max_layer)
-global_route -start_incremental
-
 # Time on extracted wires
-extract_corners eco_start $rules
+annotate_corners [env_or INPUT_SPEF [file rootname [env_or INPUT_DB $::pnr_dir/5_route.odb]].spef]
 report_design_state eco_start
 
 # Pass a clean layout through unchanged
@@ -31,9 +25,15 @@ set slow_leaves [dict size [slow_clock_leaves [expr {[env_or CLOCK_PIN_SLEW_PS 8
 progress "$slow_leaves clock leaves drive registers with slow clock edges"
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $slow_leaves == 0} {
   progress "setup, hold, electrical and clock-pin slew limits met on the routed layout, nothing to repair"
-  write_stage $output
+  file copy -force [env_or INPUT_DB $::pnr_dir/5_route.odb] $output
+  progress "copied the routed database to $output"
   exit
 }
+
+# Follow the edits in the global router
+remove_fillers
+set_routing_layers -signal $::pnr(min_layer)-$::pnr(max_layer) -clock $::pnr(min_clock_layer)-$::pnr(max_layer)
+global_route -start_incremental
 set snapshot [eco_snapshot]
 upsize_slow_leaves
 
