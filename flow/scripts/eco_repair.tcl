@@ -25,7 +25,9 @@ set slow_leaves [dict size [slow_clock_leaves [expr {[env_or CLOCK_PIN_SLEW_PS 8
 progress "$slow_leaves clock leaves drive registers with slow clock edges"
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $slow_leaves == 0} {
   progress "setup, hold, electrical and clock-pin slew limits met on the routed layout, nothing to repair"
+  # A copy keeps the source's date, and the stages after this one must see a new file.
   file copy -force [env_or INPUT_DB $::pnr_dir/5_route.odb] $output
+  file mtime $output [clock seconds]
   progress "copied the routed database to $output"
   exit
 }
