@@ -668,9 +668,11 @@ The ECO (``eco/kit_update.tcl``) starts from the finished frozen database. It re
 instance in place. A drive-1 register takes the drive-2 cell of its flavour, which is one site
 wider and fills the free site that the frozen placement keeps to the right of every drive-1 scan
 flop. A banned SLVT gate takes the LVT cell of the same function, which has the same footprint, so
-its wires stay. Setup is then repaired under the new capacitance by threshold-voltage and pin swaps
-only, so that no frozen cell is moved, hold by added buffers, and clock leaf buffers with slow edges
-are sized up. Only the nets whose pins changed are routed again. The ECO keeps the outline, the
+its wires stay. The swapped layout is timed on the frozen wires, extracted with the updated rules
+in a session of their own. Where it misses a limit, setup is repaired under the new capacitance by
+threshold-voltage and pin swaps only, so that no frozen cell is moved, hold by added buffers, and
+clock leaf buffers with slow edges are sized up. Only the nets whose pins changed are routed again,
+and every other wire keeps its shape and its patches. The ECO keeps the outline, the
 pins, the ports and the place of every frozen cell, the SRAMs among them. Its sign-off
 configuration includes the same limits with a ``[frozen]`` table and corners that read the
 updated kit, and the project's target check also requires zero banned instances. The kit update

@@ -88,3 +88,43 @@ cause and fix.
      - 461 (M6.W.2)
      - 10,778 cells, 53.4 % utilisation; drop 1.73 %
      - signoff_first_pass.rst
+   * - grid stack trials
+     - b275ca2
+     - grid rebuilt on one placed database, drop estimate
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 in the sampled windows of the placed grid (split cuts)
+     - drop estimate 2.22 % (split cuts) against 2.19 % (full arrays)
+     - power_grid_stacks.rst
+   * - second pass, placement to detailed route
+     - b275ca2
+     - detailed route, zero markers after six passes (1 h 22 min)
+     - +7.1 (extracted)
+     - 0
+     - +16.0 (SS), +6.0 (FF)
+     - 0
+     - 0 router markers
+     - 548,170 um of wire, 8,534 hold buffers
+     - signoff_second_pass.rst
+   * - second pass, first sign-off
+     - e33b700
+     - ``signoff run``: routing, DRC and LVS failed, patch wires lost by an extraction before the write
+     - +7.1
+     - 0
+     - +5.8 (FF)
+     - none
+     - 21,819 V1.M2.EN.2 and 5 other rules; 21,329 M2 min-area in routing
+     - 10,841 cells
+     - signoff_second_pass.rst
+   * - second pass, sign-off
+     - d3be0c7
+     - ``signoff run``: SIGNOFF PASS, 28 checks; own scripts pass
+     - +7.1 (sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     - none
+     - 0 in new rules
+     - 10,841 cells, 53.6 % utilisation; drop 2.08 %
+     - signoff_second_pass.rst

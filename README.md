@@ -7,7 +7,7 @@ seeds, joins every cell to its nearest seed and sends up to 16 clusters of raw s
 at a fixed latency of 90 core cycles. It runs at 1.002 GHz on ASAP7, flat, with 10 SRAMs, and an
 APB slave on its own 100 MHz clock holds the configuration and loads the geometry.
 
-![Routed layout of the block (detailed route of commit 55b928b)](runs/routed_layout.jpg)
+![Routed layout of the block (finished layout of commit d3be0c7)](runs/routed_layout.jpg)
 
 The memory tiles stand along the north and south edges in the west, with the histogram in the band
 between them and the association, accumulators and output bank to the east. The picture shows the
@@ -15,36 +15,38 @@ cells and the wires up to M5.
 
 ## Targets and results
 
-The targets are the specification's, at SS, 0.63 V, 100 C unless a corner is named. Each figure
-names the run and commit that produced it. The design is **not signed off**: the first whole
-`signoff run` on the GDS ends with three misses (slew, clock-pin slew, one DRC rule), which stand in
-`signoff/pending` with their figures.
+The targets are the specification's, at SS, 0.63 V, 100 C unless a corner is named. The frozen
+block is **signed off**: `signoff run signoff/bottrop_clu.toml` on the finished layout of commit
+d3be0c7 ends with `SIGNOFF PASS` (28 checks), and the project's own scripts pass on it
+(`runs/signoff_second_pass.rst`). The late kit update is taken by ECO on that layout. Its
+detailed route was still running at this commit, so its column is empty.
 
-| target | limit | measured | run (commit) |
+| target | limit | frozen block (d3be0c7) | after the kit update (not yet judged) |
 |---|---|---|---|
-| core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup slack +7.6 ps, worst of both modes and all corners | sign-off (a4b496c) |
-| APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met | sign-off (a4b496c) |
-| hold | 8 ps uncertainty, every corner | +8.2 ps at FF | sign-off (a4b496c) |
-| lane inputs, cluster outputs, APB | 0.4 ns in, 0.5 ns out, 4.5 ns each way | met; port skew 40.4 ps | sign-off (a4b496c) |
-| clock | clock-pin slew at most 60 ps at TT | 61.2 ps on 7 of 9,554 registers; **open** | sign-off (a4b496c) |
-| electrical | library slew limits | 46 pins up to 370 ps against 320 ps; **open** | sign-off (a4b496c) |
-| DRC and LVS | no rule beyond a stock block's | LVS passes; 461 markers of M6.W.2 from the grid's via stacks; **open** | sign-off (a4b496c) |
-| latency | at most 100 core cycles, fixed | 90 in every bench run | sign-off (a4b496c) |
-| throughput | 25 cells a lane every crossing | 25 (125 cells a crossing at 5 lanes) | sign-off (a4b496c) |
-| SLVT share | at most 28 % of cells | 10.3 % | placement (c3b65b3) |
-| outline | rectangle 1.6:1, 47 % starting utilization | 217.7 x 133.9 um core (1.63:1), 47.0 %; 53.4 % when finished | sign-off (a4b496c) |
-| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routed (M7 2.3 % of the wire), 33.8 % of M7 tracks blocked, mesh on M8/M9 | sign-off (a4b496c) |
-| static IR drop | 3 % per rail | 1.73 %, with SRAM power at the specification's full load (an estimate) | sign-off (a4b496c) |
-| size | about 50,000 cells | 61,101 logic cells after synthesis | sign-off (a4b496c) |
-| function | bench, coverage, mutants | 8 of 8 bench runs pass; 99.1 % lines, 98.9 % branches; mutants 93.3 % and 90.0 % | sign-off (a4b496c) |
-| logic | equivalence, RTL match, structure, crossings, gate simulation | pass | sign-off (a4b496c) |
+| core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup slack +7.1 ps, worst of both modes and all corners |  |
+| APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met |  |
+| hold | 8 ps uncertainty, every corner | +5.8 ps at FF |  |
+| lane inputs, cluster outputs, APB | 0.4 ns in, 0.5 ns out, 4.5 ns each way | met; port skew 29.4 ps |  |
+| clock | clock-pin slew at most 60 ps at TT | 39.0 ps |  |
+| electrical | library slew and capacitance limits | met |  |
+| DRC and LVS | no rule beyond a stock block's | met (deck on 65 of 322 windows); LVS met |  |
+| latency | at most 100 core cycles, fixed | 90 in every bench run | |
+| throughput | 25 cells a lane every crossing | 25 (125 cells a crossing at 5 lanes) | |
+| SLVT share | at most 28 % of cells | 9.17 % |  |
+| outline | rectangle 1.6:1, 47 % starting utilization | 217.7 x 133.9 um core (1.63:1), 46.99 %; 53.6 % when finished |  |
+| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routed (M7 2.3 % of the wire), 33.8 % of M7 tracks blocked, mesh on M8/M9 |  |
+| static IR drop | 3 % per rail | 2.08 %, with SRAM power at the specification's full load (an estimate) |  |
+| size | about 50,000 cells | 61,101 logic cells after synthesis, 76,827 placed |  |
+| function | bench, coverage, mutants | 11 of 11 bench runs pass; 99.1 % lines, 98.9 % branches; mutants 93.3 % and 90.0 % |  |
+| logic | equivalence, RTL match, structure, crossings, gate simulation | pass |  |
+| kit update | no banned instance, outline, pins and SRAM placement kept | not applicable |  |
 
 Closed: the specification, the RTL at LANES = 5, the bench and its function checks, the
-constraints, the floorplan, clock trees and routing, setup and hold at every corner, the drop, LVS
-and the GDS. Open: the slew misses, which need a working ECO round on the routed layout (its first
-attempt lost the routed wiring, see `runs/routing.rst`), the clock-pin slew, the M6 width rule of
-the grid's via stacks, and the late kit-update ECO. The records are in `runs/`, and
-`runs/signoff_first_pass.rst` gives the sign-off run.
+constraints, the floorplan, grid, clock trees and routing, setup and hold at every corner, the
+electrical limits, the drop, DRC, LVS and the GDS of the frozen block. Open: the routed layout and
+the sign-off of the kit update. Weaknesses are listed in the run records: the routed repair stage
+cannot repair from a SPEF (EST-0104), 8,534 hold buffers sit on the scan inputs, and four mutants
+survive without a port-level test.
 
 ## RTL freeze
 
@@ -66,8 +68,9 @@ report, a review or a failing test, and CI runs coverage with the bench and muta
 | `make bench` | `signoff` lock, design and bench on the RTL |
 | `make netlist` | ORFS synthesis into `build/synth` (`LANES` 5 to 7) |
 | `make floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the layout stages, one database each under `build/pnr` |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for integration |
-| `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` and the project's own scripts |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen block in `build/views` |
+| `make kit-update`, `eco-kit`, `eco-finish`, `eco-views` | the updated kit in `build/kit_update`, the ECO on the frozen layout, and its views in `build/eco/views` |
+| `make signoff` | both layouts from a clean checkout, the whole `signoff run` of each (`signoff/bottrop_clu.toml`, `signoff/bottrop_clu_eco.toml`) and the project's own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 The test command is `make ci`. `build/` holds everything generated. A stage reruns when the
 content of its inputs changes.
@@ -75,10 +78,11 @@ content of its inputs changes.
 | folder | contents |
 |---|---|
 | `rtl/`, `models/` | the RTL, one module per file, and the SRAM simulation models |
-| `model/`, `tb/`, `tests/` | the reference model, the testbench and the generated vectors |
+| `model/`, `tb/`, `tests/` | the reference model, the testbench, the generated vectors and the tests of the kit-update script |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | synthesis settings and the layout stages |
-| `signoff/` | the sign-off configuration and its locked limits |
+| `signoff/` | the sign-off configurations of the frozen block and the kit update, their shared part and the locked limits |
+| `eco/` | the late kit update: the script that writes the updated kit and the ECO stage |
 | `scripts/` | the project's own checks and CI |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
