@@ -17,7 +17,7 @@ include flow/synth.mk
 include flow/checks.mk
 
 .PHONY: all bench mutants coverage model-test netlist floorplan pdn place cts grt route eco finish views \
-        kit-update eco-kit eco-finish eco-views signoff signoff-frozen signoff-eco early check-floorplan picture \
+        kit-update eco-kit eco-close eco-finish eco-views signoff signoff-frozen signoff-eco early check-floorplan picture \
         ci clean FORCE
 
 all: finish
@@ -110,9 +110,11 @@ KIT_ENV = SLOW_LIB_FILES="$$(cat $(KIT_DIR)/lib/slow.txt)" FAST_LIB_FILES="$$(ca
 
 $(eval $(call content_stamp,kit,eco/kit_update.py scripts/check_targets.py))
 $(eval $(call content_stamp,eco_kit,eco/kit_update.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,kit_close,eco/kit_close.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(BACK_COMMON)))
 
 kit-update: $(KIT_DIR)/banned_cells.txt
 eco-kit: $(ECO_DIR)/pnr/kit_update.odb
+eco-close: $(ECO_DIR)/pnr/kit_close.odb
 eco-finish: $(ECO_FINAL)/bottrop_clu.odb
 
 $(KIT_DIR)/banned_cells.txt: $(STAMPS)/kit.sha
@@ -125,8 +127,15 @@ $(ECO_DIR)/pnr/frozen.spef: $(FINAL_DIR)/bottrop_clu.odb $(KIT_DIR)/banned_cells
 $(ECO_DIR)/pnr/kit_update.odb: $(FINAL_DIR)/bottrop_clu.odb $(ECO_DIR)/pnr/frozen.spef $(KIT_DIR)/banned_cells.txt $(STAMPS)/eco_kit.sha
 	$(KIT_ENV) INPUT_DB=$(FINAL_DIR)/bottrop_clu.odb INPUT_SPEF=$(ECO_DIR)/pnr/frozen.spef $(OPENROAD) eco/kit_update.tcl 2>&1 | tee $(ECO_DIR)/pnr/kit_update.log; exit $${PIPESTATUS[0]}
 
-$(ECO_FINAL)/bottrop_clu.odb: $(ECO_DIR)/pnr/kit_update.odb $(STAMPS)/finish.sha
-	$(KIT_ENV) INPUT_DB=$(ECO_DIR)/pnr/kit_update.odb FINAL_DIR=$(ECO_FINAL) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_DIR)/pnr/finish.log; exit $${PIPESTATUS[0]}
+# The last setup misses are closed by threshold swaps of the same footprint, timed on the routed ECO.
+$(ECO_DIR)/pnr/kit_update.spef: $(ECO_DIR)/pnr/kit_update.odb $(STAMPS)/kit_close.sha
+	$(KIT_ENV) INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ECO_DIR)/pnr/extract_update.log; exit $${PIPESTATUS[0]}
+
+$(ECO_DIR)/pnr/kit_close.odb: $(ECO_DIR)/pnr/kit_update.odb $(ECO_DIR)/pnr/kit_update.spef $(STAMPS)/kit_close.sha
+	$(KIT_ENV) INPUT_DB=$(ECO_DIR)/pnr/kit_update.odb INPUT_SPEF=$(ECO_DIR)/pnr/kit_update.spef $(OPENROAD) eco/kit_close.tcl 2>&1 | tee $(ECO_DIR)/pnr/kit_close.log; exit $${PIPESTATUS[0]}
+
+$(ECO_FINAL)/bottrop_clu.odb: $(ECO_DIR)/pnr/kit_close.odb $(STAMPS)/finish.sha
+	$(KIT_ENV) INPUT_DB=$(ECO_DIR)/pnr/kit_close.odb FINAL_DIR=$(ECO_FINAL) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_DIR)/pnr/finish.log; exit $${PIPESTATUS[0]}
 
 eco-views: $(ECO_FINAL)/bottrop_clu.odb
 	$(KIT_ENV) CORNER=slow FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_DIR)/views $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_DIR)/pnr/views_slow.log; exit $${PIPESTATUS[0]}

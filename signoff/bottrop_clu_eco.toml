@@ -10,8 +10,7 @@ gds = "build/eco/final/bottrop_clu.gds"
 [frozen]
 start = "build/final/bottrop_clu.odb"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the kit update is taken on the frozen layout: its function, ports, pin shapes, outline and the place of every cell stay, and only sizes, threshold flavours and added buffers change; the fillers are removed and placed again around the wider flops"
+reason = "the kit update is taken on the frozen layout: its function, ports, pin shapes, outline and the place of every cell stay, and only sizes, threshold flavours and added buffers change"
 
 # Corners of the updated kit
 # eco/kit_update.py writes the Liberty with the banned cells marked dont_use, and the extraction
