@@ -672,7 +672,9 @@ its wires stay. The swapped layout is timed on the frozen wires, extracted with 
 in a session of their own. Where it misses a limit, setup is repaired under the new capacitance by
 threshold-voltage and pin swaps only, so that no frozen cell is moved, hold by added buffers, and
 clock leaf buffers with slow edges are sized up. Only the nets whose pins changed are routed again,
-and every other wire keeps its shape and its patches. The ECO keeps the outline, the
+and every other wire keeps its shape and its patches. A last step (``eco/kit_close.tcl``) times the
+routed result on its own extraction and closes any setup miss left by the reroute with threshold
+swaps of the same footprint, which change no wire. The ECO keeps the outline, the
 pins, the ports and the place of every frozen cell, the SRAMs among them. Its sign-off
 configuration includes the same limits with a ``[frozen]`` table and corners that read the
 updated kit, and the project's target check also requires zero banned instances. The kit update

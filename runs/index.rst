@@ -128,3 +128,23 @@ cause and fix.
      - 0 in new rules
      - 10,841 cells, 53.6 % utilisation; drop 2.08 %
      - signoff_second_pass.rst
+   * - kit update, swap and reroute
+     - 2b416f5
+     - 9,554 flops and 50 SLVT gates swapped in place, 24,250 nets rerouted, zero markers after seven passes
+     - -0.4 (extracted, updated rules)
+     - -0.4
+     - +14.4 (SS), +1.7 (FF)
+     - none
+     - 0 router markers
+     - no banned instance left, no cell moved
+     - kit_update.rst
+   * - kit update, closing swaps
+     - ffda061
+     - three RVT gates to LVT on the worst path, no wire changed
+     - +3.3
+     - 0
+     - +14.4 (SS), +1.7 (FF)
+     - none
+     - not rerouted
+     - 3 cells swapped
+     - kit_update.rst

@@ -11,7 +11,8 @@ proc annotate_corners {spef} {
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
-  # Mark the parasitics as extracted, as extract_parasitics does, or the resizer stops (EST-0104).
+  # Mark the parasitics as extracted, as extract_parasitics does. The resizer still stops on them
+  # (EST-0104), so the routed stages call it only where a limit is missed.
   est::set_parasitics_src detailed_routing
   progress "parasitics read from $spef"
 }

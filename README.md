@@ -18,35 +18,38 @@ cells and the wires up to M5.
 The targets are the specification's, at SS, 0.63 V, 100 C unless a corner is named. The frozen
 block is **signed off**: `signoff run signoff/bottrop_clu.toml` on the finished layout of commit
 d3be0c7 ends with `SIGNOFF PASS` (28 checks), and the project's own scripts pass on it
-(`runs/signoff_second_pass.rst`). The late kit update is taken by ECO on that layout. Its
-detailed route was still running at this commit, so its column is empty.
+(`runs/signoff_second_pass.rst`). The late kit update is taken by ECO on that layout, and
+`signoff run signoff/bottrop_clu_eco.toml` on its finished layout (scripts of commit ffda061) also
+ends with `SIGNOFF PASS` (29 checks, its `[frozen]` table among them), with the own scripts
+passing and no banned instance left (`runs/kit_update.rst`).
 
-| target | limit | frozen block (d3be0c7) | after the kit update (not yet judged) |
+| target | limit | frozen block (d3be0c7) | after the kit update (ffda061) |
 |---|---|---|---|
-| core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup slack +7.1 ps, worst of both modes and all corners |  |
-| APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met |  |
-| hold | 8 ps uncertainty, every corner | +5.8 ps at FF |  |
-| lane inputs, cluster outputs, APB | 0.4 ns in, 0.5 ns out, 4.5 ns each way | met; port skew 29.4 ps |  |
-| clock | clock-pin slew at most 60 ps at TT | 39.0 ps |  |
-| electrical | library slew and capacitance limits | met |  |
-| DRC and LVS | no rule beyond a stock block's | met (deck on 65 of 322 windows); LVS met |  |
-| latency | at most 100 core cycles, fixed | 90 in every bench run | |
-| throughput | 25 cells a lane every crossing | 25 (125 cells a crossing at 5 lanes) | |
-| SLVT share | at most 28 % of cells | 9.17 % |  |
-| outline | rectangle 1.6:1, 47 % starting utilization | 217.7 x 133.9 um core (1.63:1), 46.99 %; 53.6 % when finished |  |
-| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routed (M7 2.3 % of the wire), 33.8 % of M7 tracks blocked, mesh on M8/M9 |  |
-| static IR drop | 3 % per rail | 2.08 %, with SRAM power at the specification's full load (an estimate) |  |
-| size | about 50,000 cells | 61,101 logic cells after synthesis, 76,827 placed |  |
-| function | bench, coverage, mutants | 11 of 11 bench runs pass; 99.1 % lines, 98.9 % branches; mutants 93.3 % and 90.0 % |  |
-| logic | equivalence, RTL match, structure, crossings, gate simulation | pass |  |
-| kit update | no banned instance, outline, pins and SRAM placement kept | not applicable |  |
+| core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup slack +7.1 ps, worst of both modes and all corners | +3.3 ps |
+| APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met | met |
+| hold | 8 ps uncertainty, every corner | +5.8 ps at FF | +1.7 ps at FF |
+| lane inputs, cluster outputs, APB | 0.4 ns in, 0.5 ns out, 4.5 ns each way | met; port skew 29.4 ps | met; port skew 28.9 ps |
+| clock | clock-pin slew at most 60 ps at TT | 39.0 ps | 42.7 ps |
+| electrical | library slew and capacitance limits | met | met |
+| DRC and LVS | no rule beyond a stock block's | met (deck on 65 of 322 windows); LVS met | met; LVS met |
+| latency | at most 100 core cycles, fixed | 90 in every bench run | 90 |
+| throughput | 25 cells a lane every crossing | 25 (125 cells a crossing at 5 lanes) | 25 |
+| SLVT share | at most 28 % of cells | 9.17 % | 9.11 % |
+| outline | rectangle 1.6:1, 47 % starting utilization | 217.7 x 133.9 um core (1.63:1), 46.99 %; 53.6 % when finished | same outline; 54.1 % |
+| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routed (M7 2.3 % of the wire), 33.8 % of M7 tracks blocked, mesh on M8/M9 | same |
+| static IR drop | 3 % per rail | 2.08 %, with SRAM power at the specification's full load (an estimate) | 2.12 % (an estimate) |
+| size | about 50,000 cells | 61,101 logic cells after synthesis, 76,827 placed | 76,827 placed |
+| function | bench, coverage, mutants | 11 of 11 bench runs pass; 99.1 % lines, 98.9 % branches; mutants 93.3 % and 90.0 % | same |
+| logic | equivalence, RTL match, structure, crossings, gate simulation | pass | pass |
+| kit update | no banned instance, outline, pins and SRAM placement kept | not applicable | 0 banned instances; ports, logic, placement, pins, pin order and outline kept |
 
 Closed: the specification, the RTL at LANES = 5, the bench and its function checks, the
 constraints, the floorplan, grid, clock trees and routing, setup and hold at every corner, the
-electrical limits, the drop, DRC, LVS and the GDS of the frozen block. Open: the routed layout and
-the sign-off of the kit update. Weaknesses are listed in the run records: the routed repair stage
-cannot repair from a SPEF (EST-0104), 8,534 hold buffers sit on the scan inputs, and four mutants
-survive without a port-level test.
+electrical limits, the drop, DRC, LVS and the GDS of the frozen block, and the same for the late
+kit update. Weaknesses are listed in the run records: the routed repair stage cannot repair from a
+SPEF (EST-0104), 8,534 hold buffers sit on the scan inputs, the kit update's reroute costs as much
+as a whole route, and four mutants survive without a port-level test. The memories have
+typical-only views, so their timing, power and drop are estimates.
 
 ## RTL freeze
 
