@@ -172,6 +172,7 @@ signoff-frozen: finish views
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_DIR)/bottrop_clu.v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(FINAL_DIR)/bottrop_clu.odb || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
 signoff-eco: eco-finish eco-views
@@ -180,6 +181,8 @@ signoff-eco: eco-finish eco-views
 	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(ECO_FINAL)/bottrop_clu.odb CHECKS_DIR=$(BUILD)/checks_eco || status=1; \
 	$(MAKE) --no-print-directory targets TARGETS_DESIGN=$(ECO_FINAL)/bottrop_clu.odb TARGETS_OPTIONS=--eco \
 	  TARGETS_BENCH_LOGS='$(BUILD)/signoff/bottrop_clu_eco/bench/run.test=*.log' || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_SET=$(ECO_DIR)/views CHECKS_DIR=$(BUILD)/checks_eco \
+	  VIEWS_OPTIONS='--kit-liberty $(KIT_DIR)/lib' || status=1; \
 	exit $$status
 
 # what CI runs on every landing

@@ -53,8 +53,9 @@ the ports accept traffic again", gives the edge from which each port accepts tra
 Port timing
 ===========
 
-The budgets hold in functional mode and are counted from the mean clock arrival given under
-"Clocks".
+The budgets hold in functional mode, except those of the scan ports, which hold in shift. They are
+counted from the mean clock arrival given under "Clocks". "Bottrop-CLU specification", section
+"Timing budget", derives them.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +83,8 @@ The budgets hold in functional mode and are counted from the mean clock arrival 
      -
    * - ``scan_in``, ``scan_out``
      - clock of the chain
-     - 3.0 ns
-     - 3.0 ns
+     - 4.0 ns
+     - 4.0 ns
      - shift mode only, 10 ns period
    * - ``rst_n``, ``presetn``
      -
@@ -131,15 +132,19 @@ Signals inside the block use M1 to M7. A third of the M7 tracks over the whole b
 for the trigger-data fabric of the chip. They lie in bands of 28 tracks in every 84, counted from
 the first track of the M7 grid of the block at its west edge (tracks 0 to 27, 84 to 111 and so
 on). Place the block so that its M7 grid coincides with that of the chip. The LEF leaves these
-tracks free of obstruction. The chip may route over the block on them and on no other signal
-track.
+tracks free of obstruction. Its M7 obstructions cover only the spans between the bands, and stop
+one M7 spacing (32 nm) short of each band, so that a wire on the first or last track of a band is
+clear of them. The chip may route over the block on the reserved tracks and on no other signal
+track. M1 to M6 are obstructed over the whole block.
 
 
 Supply
 ======
 
 M8 and M9 carry the power mesh of the block, whose straps are the supply pins ``VDD`` and ``VSS``
-in the LEF. Connect the chip grid to these straps. The static IR drop limit of the block, 3 % a
+in the LEF. Connect the chip grid to these straps. The LEF obstructs M8 and M9 everywhere else, up
+to one spacing of the layer from each strap, so the straps can be reached and no chip signal
+crosses the block on these layers. The static IR drop limit of the block, 3 % a
 rail, is measured from the straps down and is the share of the block. The drop in the chip down to
 the straps adds to it and must fit in the share of the chip.
 
@@ -212,6 +217,13 @@ checkout. Both sets hold the files listed below.
 
 The memory models are typical only. Timing figures that rest on them are estimates, and the
 Liberty models carry the clock-to-output of the memories with a 10 % derate.
+
+``make signoff`` reads each set back after building it, as you would (``scripts/check_views.py``).
+The LEF is read into OpenROAD with the technology LEF of the kit and checked for its size, pins,
+pin edges and layers, supply pins and obstructions. Each Liberty model is read into OpenSTA and
+checked for the arcs of every signal port, for the fast model being faster than the slow one, and
+for the lane and cluster budgets fitting the period through the slow model. The netlist is linked
+against the kit and the memory views, and the top cell of the GDS is checked.
 
 The views of the late kit update come from the ECO on the frozen database. Their outline, pins,
 supply straps and memory placement match the frozen set, and the LEF can replace the frozen one

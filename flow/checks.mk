@@ -16,7 +16,11 @@ TARGETS_FLOORPLAN ?= $(CHECKS_ROOT)/build/pnr/2_floorplan.odb
 TARGETS_BENCH_LOGS ?= $(CHECKS_ROOT)/build/signoff/bottrop_clu/bench/run.test=*.log
 TARGETS_OPTIONS ?=
 
-.PHONY: xcheck scan-sim targets
+# read-back of a hand-off view set; VIEWS_OPTIONS = --kit-liberty DIR links the kit update's netlist
+VIEWS_SET ?= $(CHECKS_ROOT)/build/views
+VIEWS_OPTIONS ?=
+
+.PHONY: xcheck scan-sim targets views-check
 
 xcheck:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/xcheck.py $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck
@@ -27,3 +31,7 @@ scan-sim:
 targets:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/check_targets.py $(TARGETS_DESIGN) --floorplan $(TARGETS_FLOORPLAN) \
 	  --bench-log $(TARGETS_BENCH_LOGS) $(TARGETS_OPTIONS)
+
+views-check:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(VIEWS_SET) --floorplan $(TARGETS_FLOORPLAN) \
+	  --work $(CHECKS_DIR)/views $(VIEWS_OPTIONS)

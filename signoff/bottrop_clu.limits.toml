@@ -82,3 +82,8 @@ max = 100
 figure = "lane_cells_per_crossing"
 value = "bench_cells_per_crossing / bench_lanes"
 min = 25
+
+# outline fixed at RTL freeze: 47 % starting utilization at 1.6:1, a 222.0 x 138.2 um die
+[[goal]]
+figure = "die_area_um2"
+max = 30700

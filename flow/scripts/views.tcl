@@ -58,7 +58,12 @@ progress "wrote $views_dir/${design}_$corner.lib"
 
 # Write the corner-free views once
 if {$corner eq [lindex $::corners 0]} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  set bloated $final_dir/${design}_bloated.lef
+  write_abstract_lef -bloat_occupied_layers $bloated
+  set ::env(ABSTRACT_DB) $final_dir/$design.odb
+  set ::env(ABSTRACT_IN) $bloated
+  set ::env(ABSTRACT_OUT) $views_dir/$design.lef
+  puts [exec openroad -python -no_init -no_splash -exit $::script_dir/abstract.py 2>@1]
   file copy -force $final_dir/$design.v $views_dir/$design.v
   foreach mode {func shift} {
     file copy -force $::project_dir/constraints/${design}_$mode.sdc $views_dir/${design}_$mode.sdc

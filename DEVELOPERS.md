@@ -1,0 +1,41 @@
+# Working on Bottrop-CLU
+
+## Build folder
+
+Everything generated goes in `build/`, which is not committed. Make it a link to a folder outside
+the checkout, on a disk with about 40 GB free, so that a new checkout or a clean run can start
+empty:
+
+    mkdir -p /var/cache/bottrop_build && ln -sfn /var/cache/bottrop_build build
+
+A stage reruns when the content of its inputs changes (the hashes in `build/stamps/`), not their
+dates, so a kept build folder is reused where nothing changed. Remove the folder, or link a new
+one, to start from nothing.
+
+## Threads
+
+Every layout stage runs on `THREADS` threads (8 by default and at most 8). Detailed routing and
+the placer give the same layout again only at the same count, so the recorded figures in
+`runs/signoff.csv` hold at 8. Two runs of 8 threads side by side oversubscribe the 15-core
+machine only slightly; CI gives the layout 8 cores and the function checks the rest.
+
+## Times
+
+On this machine with 8 threads, from an empty build folder: synthesis 4 minutes, floorplan to
+placement 15, clock tree 10, global route 10, detailed route about 80, repair, finish and views
+10, and each `signoff run` 20 to 25. The kit update's swaps and reroute take about 90 minutes,
+and its closing, finish and views 10 more. A whole `make signoff` therefore takes four to five
+hours. A clean-clone CI run takes about 20 minutes.
+
+## Release run
+
+A release is built from a clean checkout of its commit with an empty build folder:
+
+    git clone REPOSITORY bottrop-release && cd bottrop-release
+    mkdir -p /var/cache/bottrop_release && ln -sfn /var/cache/bottrop_release build
+    make -j2 signoff SIGNOFF_ARGS=--release 2>&1 | tee release.log
+
+`--release` lets nothing stay open, and without `--record` the record check holds the main figures
+to within 2 % of `runs/signoff.csv`. `-j2` runs the frozen block's sign-off beside the kit update's
+reroute. The run ends with the verdict of each configuration, the project's own scripts and the
+read-back of each view set; every one of them must pass.
