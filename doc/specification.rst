@@ -612,10 +612,9 @@ uncertainty.
 In shift the scan ports get 4.0 ns of input and output delay against the 10 ns period of their
 chain's clock. The 4.0 ns are for the chip's scan routing between its test pads and the block, which
 crosses the die. That leaves 5.97 ns inside the block on ``clk`` (10 ns less 4.0 ns and 30 ps of
-uncertainty) and 5.7 ns on ``pclk``, whose uncertainty is 0.3 ns. The block's own path from
-``scan_in`` to the first flip-flop of a chain, and from the last one to ``scan_out``, is a port
-buffer and a short wire, so most of that is margin. The functional ports keep their budgets in
-shift.
+uncertainty) and 5.7 ns on ``pclk``, whose uncertainty is 0.3 ns, for the path from ``scan_in``
+to the first flip-flop of a chain and from the last one to ``scan_out``. Sign-off times these paths
+in mode ``shift`` against the same 4.0 ns. The functional ports keep their budgets in shift.
 
 
 Threshold voltages

@@ -148,3 +148,13 @@ cause and fix.
      - not rerouted
      - 3 cells swapped
      - kit_update.rst
+   * - hand-off views, first read-back
+     - 98433b3
+     - both view sets read back; the bloated abstract obstructed all of M7, M8 and M9, now rewritten
+     - lane +366.0, cluster +340.9 through the slow model (frozen)
+     - not timed
+     - not timed
+     - none
+     - not run
+     - unchanged layouts
+     - hand_off_views.rst

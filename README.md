@@ -67,16 +67,17 @@ report, a review or a failing test, and CI runs coverage with the bench and muta
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks run on every landing: model tests, `signoff` lock, design, bench, coverage and mutants, synthesis, floorplan to global placement, the early check, the floorplan and scan targets, the reset X check, and each own check on a bad input |
+| `make ci` | the checks run on every landing: model tests, `signoff` lock, design, bench, coverage and mutants beside synthesis and floorplan to global placement, then the early check, the floorplan and scan targets, the reset X check, the abstract writer and LEF read-back on the placed block, and each own check on a bad input |
 | `make bench` | `signoff` lock, design and bench on the RTL |
 | `make netlist` | ORFS synthesis into `build/synth` (`LANES` 5 to 7) |
 | `make floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the layout stages, one database each under `build/pnr` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen block in `build/views` |
+| `make views-check` | the read-back of a view set (`VIEWS_SET`, default `build/views`): LEF, both Liberty models, netlist link and GDS |
 | `make kit-update`, `eco-kit`, `eco-finish`, `eco-views` | the updated kit in `build/kit_update`, the ECO on the frozen layout, and its views in `build/eco/views` |
-| `make signoff` | both layouts from a clean checkout, the whole `signoff run` of each (`signoff/bottrop_clu.toml`, `signoff/bottrop_clu_eco.toml`) and the project's own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both layouts from a clean checkout, the whole `signoff run` of each (`signoff/bottrop_clu.toml`, `signoff/bottrop_clu_eco.toml`), the project's own scripts and the read-back of each view set; `SIGNOFF_ARGS=--release` lets nothing stay open, `--record` renews `runs/signoff.csv` |
 
-The test command is `make ci`. `build/` holds everything generated. A stage reruns when the
-content of its inputs changes.
+The test command is `make ci`. `build/` holds everything generated, best as a link to a folder
+outside the checkout (`DEVELOPERS.md`). A stage reruns when the content of its inputs changes.
 
 | folder | contents |
 |---|---|
