@@ -25,7 +25,7 @@ On this machine with 8 threads, from an empty build folder: synthesis 4 minutes,
 placement 15, clock tree 10, global route 10, detailed route about 80, repair, finish and views
 10, and each `signoff run` 20 to 25. The kit update's swaps and reroute take about 90 minutes,
 and its closing, finish and views 10 more. A whole `make signoff` therefore takes four to five
-hours. A clean-clone CI run takes about 20 minutes.
+hours. A clean-clone CI run takes about 20 minutes, most of it in placement.
 
 ## Release run
 
@@ -33,9 +33,10 @@ A release is built from a clean checkout of its commit with an empty build folde
 
     git clone REPOSITORY bottrop-release && cd bottrop-release
     mkdir -p /var/cache/bottrop_release && ln -sfn /var/cache/bottrop_release build
-    make -j2 signoff SIGNOFF_ARGS=--release 2>&1 | tee release.log
+    make signoff SIGNOFF_ARGS=--release 2>&1 | tee release.log
 
 `--release` lets nothing stay open, and without `--record` the record check holds the main figures
-to within 2 % of `runs/signoff.csv`. `-j2` runs the frozen block's sign-off beside the kit update's
-reroute. The run ends with the verdict of each configuration, the project's own scripts and the
+to within 2 % of `runs/signoff.csv`. Run it without `-j`. The kit update's reroute peaks at about
+33 GB and detailed routing at about 29 GB, so a sign-off run beside either can exhaust the 48 GB of
+the machine. The run ends with the verdict of each configuration, the project's own scripts and the
 read-back of each view set; every one of them must pass.
