@@ -158,3 +158,13 @@ cause and fix.
      - not run
      - unchanged layouts
      - hand_off_views.rst
+   * - release 1.0, clean checkout
+     - 3e8720d
+     - ``make signoff SIGNOFF_ARGS=--release``: SIGNOFF PASS for both layouts, own scripts and view read-back pass
+     - +7.1, +3.3 after the kit update
+     - 0
+     - +5.8 (FF), +1.7 (FF) after the kit update
+     - none
+     - 0 in new rules
+     - the same layouts as before, line for line
+     - release_1_0.rst

@@ -7,7 +7,7 @@ seeds, joins every cell to its nearest seed and sends up to 16 clusters of raw s
 at a fixed latency of 90 core cycles. It runs at 1.002 GHz on ASAP7, flat, with 10 SRAMs, and an
 APB slave on its own 100 MHz clock holds the configuration and loads the geometry.
 
-![Routed layout of the block (finished layout of commit d3be0c7)](runs/routed_layout.jpg)
+![Routed layout of the block (finished layout of commit d3be0c7, which the release 1.0 run rebuilt line for line)](runs/routed_layout.jpg)
 
 The memory tiles stand along the north and south edges in the west, with the histogram in the band
 between them and the association, accumulators and output bank to the east. The picture shows the
@@ -15,15 +15,17 @@ cells and the wires up to M5.
 
 ## Targets and results
 
-The targets are the specification's, at SS, 0.63 V, 100 C unless a corner is named. The frozen
-block is **signed off**: `signoff run signoff/bottrop_clu.toml` on the finished layout of commit
-d3be0c7 ends with `SIGNOFF PASS` (28 checks), and the project's own scripts pass on it
-(`runs/signoff_second_pass.rst`). The late kit update is taken by ECO on that layout, and
-`signoff run signoff/bottrop_clu_eco.toml` on its finished layout (scripts of commit ffda061) also
-ends with `SIGNOFF PASS` (29 checks, its `[frozen]` table among them), with the own scripts
-passing and no banned instance left (`runs/kit_update.rst`).
+The targets are the specification's, at SS, 0.63 V, 100 C unless a corner is named. Both layouts
+are **signed off** at release 1.0 (commit 3e8720d). From a clean checkout of that commit with an
+empty build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt the frozen block and the late kit
+update and ended with `SIGNOFF PASS` for `signoff/bottrop_clu.toml` (28 checks) and for
+`signoff/bottrop_clu_eco.toml` (29 checks, its `[frozen]` table among them), with the
+project's own scripts and the read-back of both view sets passing (`runs/release_1_0.rst`). The
+figures below are that run's. They equal those of the earlier sign-offs of the frozen layout
+(commit d3be0c7, `runs/signoff_second_pass.rst`) and of the kit update (scripts of commit ffda061,
+`runs/kit_update.rst`), because the run rebuilt the same layouts.
 
-| target | limit | frozen block (d3be0c7) | after the kit update (ffda061) |
+| target | limit | frozen block (release 1.0) | after the kit update (release 1.0) |
 |---|---|---|---|
 | core clock `clk` | 0.998 ns, setup uncertainty 30 ps | setup slack +7.1 ps, worst of both modes and all corners | +3.3 ps |
 | APB clock `pclk` | 10 ns, setup uncertainty 300 ps | met | met |
@@ -35,21 +37,60 @@ passing and no banned instance left (`runs/kit_update.rst`).
 | latency | at most 100 core cycles, fixed | 90 in every bench run | 90 |
 | throughput | 25 cells a lane every crossing | 25 (125 cells a crossing at 5 lanes) | 25 |
 | SLVT share | at most 28 % of cells | 9.17 % | 9.11 % |
-| outline | rectangle 1.6:1, 47 % starting utilization | 217.7 x 133.9 um core (1.63:1), 46.99 %; 53.6 % when finished | same outline; 54.1 % |
+| outline | rectangle 1.6:1, 47 % starting utilization, die at most 30,700 um2 | 222.048 x 138.24 um die, 30,695.9 um2; 217.7 x 133.9 um core (1.63:1), 46.99 %; 53.6 % when finished | same outline; 54.1 % |
 | layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routed (M7 2.3 % of the wire), 33.8 % of M7 tracks blocked, mesh on M8/M9 | same |
 | static IR drop | 3 % per rail | 2.08 %, with SRAM power at the specification's full load (an estimate) | 2.12 % (an estimate) |
 | size | about 50,000 cells | 61,101 logic cells after synthesis, 76,827 placed | 76,827 placed |
 | function | bench, coverage, mutants | 11 of 11 bench runs pass; 99.1 % lines, 98.9 % branches; mutants 93.3 % and 90.0 % | same |
 | logic | equivalence, RTL match, structure, crossings, gate simulation | pass | pass |
 | kit update | no banned instance, outline, pins and SRAM placement kept | not applicable | 0 banned instances; ports, logic, placement, pins, pin order and outline kept |
+| hand-off views | read back as chip integration reads them | 13 of 13 items; the reserved M7 tracks and the supply straps free in the LEF | 13 of 13 items |
+
+## Release 1.0
+
+Release 1.0 is commit 3e8720d. Later commits change only documents and run records. The release
+run (`runs/release_1_0.rst`) took 4 h 19 min on 8 threads and printed:
+
+    SIGNOFF PASS bottrop_clu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bottrop_clu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare in the clean checkout, which has no lock folder beside it;
+`signoff lock` in the working checkout of the release commit reports `LOCK PASS`.
+
+The hand-off views are built by `make views` into `build/views/` (frozen block) and by
+`make eco-views` into `build/eco/views/` (kit update), each from a clean checkout. Each set holds
+GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, as the integration notes
+list. `make signoff` reads both sets back with `scripts/check_views.py` (`make views-check`), and
+both passed in the release run. The first read-back found that the LEF obstructed all of M7, M8
+and M9; the abstract is now written with the reserved M7 tracks and the supply straps free
+(`runs/hand_off_views.rst`).
 
 Closed: the specification, the RTL at LANES = 5, the bench and its function checks, the
 constraints, the floorplan, grid, clock trees and routing, setup and hold at every corner, the
-electrical limits, the drop, DRC, LVS and the GDS of the frozen block, and the same for the late
-kit update. Weaknesses are listed in the run records: the routed repair stage cannot repair from a
-SPEF (EST-0104), 8,534 hold buffers sit on the scan inputs, the kit update's reroute costs as much
-as a whole route, and four mutants survive without a port-level test. The memories have
-typical-only views, so their timing, power and drop are estimates.
+electrical limits, the drop, DRC, LVS, the outline goal and the GDS of the frozen block, the same
+for the late kit update, and the hand-off views of both.
+
+Open: nothing is pending in `signoff/pending`.
+
+Not checked, or weak:
+
+- The DRC deck runs on 65 of 322 windows of each layout.
+- The memory views are typical only, so timing, power and drop that rest on them are estimates.
+- 8,534 hold buffers sit on the scan inputs of the flops.
+- The routed repair stage cannot repair from a SPEF (the resizer stops with EST-0104), so it only
+  checks the limits and passes a layout that meets them through unchanged.
+- Four mutants survive without a port-level test: an equivalent accumulator gate enable, the
+  saturation counter's ceiling, which five lanes cannot reach, and two buffer-RAM write enables.
+- The view read-back does not read SPEF or SDC, checks hold arcs for presence only and checks only
+  the top cell and outline of the GDS. Its port budget item assumes, as the integration notes
+  require, that the chip balances its clock tree to the model's clock-pin latency. Timed from the
+  clock pin without that balance, the cluster outputs would miss their 0.5 ns budget by 21.9 ps
+  (frozen) and 26.7 ps (kit update).
+
+CI runs `make ci` on a clean clone. The function checks run beside synthesis and placement on cores
+of their own. A clean-clone run of commit 98433b3 took 1,284 s (21 min) on 15 cores, with a layout
+run of 8 threads sharing the machine. Placement took 990 s of it, and the function checks 164 s
+beside synthesis.
 
 ## RTL freeze
 
