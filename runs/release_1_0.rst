@@ -38,8 +38,9 @@ Reproduction
 The finished layouts are the ones signed off before. The DEF and netlist that the finish stage of
 this run wrote equal, line for line and leaving out the header, those of the second sign-off
 (layout of commit d3be0c7), and those of the kit update equal the layout signed off with the
-scripts of commit ffda061. The stages printed the same figures as that build, for example 27,557 markers after
-the first detailed-routing pass, and the record check found every main figure within its bound.
+scripts of commit ffda061. The stages printed the same figures as that build, for example 27,557
+markers after the first detailed-routing pass, and the record check found every main figure within
+its bound.
 
 .. list-table::
    :header-rows: 1
@@ -94,12 +95,15 @@ Times
      - 18 min
 
 Memory, sampled once a minute, peaked at 32.6 GiB of used machine memory during the kit update's
-reroute. The release is run without ``-j``, because the kit update's reroute and a sign-off run side by side could exhaust the 48 GB of the
-machine.
+reroute. The release is run without ``-j``, because the kit update's reroute and a sign-off run
+side by side could exhaust the 48 GB of the machine.
 
 Not checked in this run
 -----------------------
 
-The DRC deck runs on 65 of 322 windows of each layout. The memory views are typical only, so
-timing, power and drop that rest on them are estimates. The hand-off views are read back as
+The DRC deck runs on 65 of 322 windows of each layout. Three mutants of this run's draw survive
+(29 of 30 caught, and 18 of 20 on control logic): the enable of the clock gate of accumulator 5
+held at 1, the test-mode term of lane 4's buffer-RAM write enable held at 1, and the write term of
+lane 0's buffer-RAM write enable held at 1. The memory views are typical only, so timing, power
+and drop that rest on them are estimates. The hand-off views are read back as
 described in ``hand_off_views.rst``, which lists what the read-back leaves out.

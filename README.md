@@ -41,7 +41,7 @@ figures below are that run's. They equal those of the earlier sign-offs of the f
 | layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | M2 to M7 routed (M7 2.3 % of the wire), 33.8 % of M7 tracks blocked, mesh on M8/M9 | same |
 | static IR drop | 3 % per rail | 2.08 %, with SRAM power at the specification's full load (an estimate) | 2.12 % (an estimate) |
 | size | about 50,000 cells | 61,101 logic cells after synthesis, 76,827 placed | 76,827 placed |
-| function | bench, coverage, mutants | 11 of 11 bench runs pass; 99.1 % lines, 98.9 % branches; mutants 93.3 % and 90.0 % | same |
+| function | bench, coverage, mutants | 11 of 11 bench runs pass; 99.1 % lines, 98.9 % branches; mutants 96.7 % (29 of 30) and 90.0 % (18 of 20 on control) | same |
 | logic | equivalence, RTL match, structure, crossings, gate simulation | pass | pass |
 | kit update | no banned instance, outline, pins and SRAM placement kept | not applicable | 0 banned instances; ports, logic, placement, pins, pin order and outline kept |
 | hand-off views | read back as chip integration reads them | 13 of 13 items; the reserved M7 tracks and the supply straps free in the LEF | 13 of 13 items |
@@ -79,8 +79,9 @@ Not checked, or weak:
 - 8,534 hold buffers sit on the scan inputs of the flops.
 - The routed repair stage cannot repair from a SPEF (the resizer stops with EST-0104), so it only
   checks the limits and passes a layout that meets them through unchanged.
-- Four mutants survive without a port-level test: an equivalent accumulator gate enable, the
-  saturation counter's ceiling, which five lanes cannot reach, and two buffer-RAM write enables.
+- Three mutants of the release run's draw survive without a port-level test: the enable of one
+  accumulator's clock gate held at 1, and two buffer-RAM write enables. Earlier draws also left the
+  saturation counter's ceiling, which five lanes cannot reach.
 - The view read-back does not read SPEF or SDC, checks hold arcs for presence only and checks only
   the top cell and outline of the GDS. Its port budget item assumes, as the integration notes
   require, that the chip balances its clock tree to the model's clock-pin latency. Timed from the
@@ -88,9 +89,10 @@ Not checked, or weak:
   (frozen) and 26.7 ps (kit update).
 
 CI runs `make ci` on a clean clone. The function checks run beside synthesis and placement on cores
-of their own. A clean-clone run of commit 98433b3 took 1,284 s (21 min) on 15 cores, with a layout
-run of 8 threads sharing the machine. Placement took 990 s of it, and the function checks 164 s
-beside synthesis.
+of their own. A clean-clone run of commit 82dd41d took 1,196 s (20 min) on an otherwise idle
+machine of 15 cores: synthesis 191 s, floorplan to placement 918 s, and the function checks 163 s
+beside synthesis. An earlier one of commit 98433b3, with the release run sharing the machine, took
+1,284 s.
 
 ## RTL freeze
 
