@@ -92,10 +92,9 @@ progress "banned cells replaced in place"
 
 # Repair under the new capacitance
 # The frozen wires' parasitics stand in for those of the swapped pins. Setup is repaired by threshold
-# voltage and pin swaps, which keep every cell in its place, and hold by buffers. A larger cell could
-# push a frozen neighbour aside. The updated Liberty marks the banned cells dont_use.
-# The repair runs only where the swapped layout misses a limit, because the resizer stops (EST-0104)
-# on parasitics read from SPEF without an extraction in the same session.
+# voltage swaps, which keep every cell in its place, and hold by buffers. A larger cell could push a
+# frozen neighbour aside, and pin swaps are misjudged on SPEF parasitics. The updated Liberty marks
+# the banned cells dont_use. The repair runs only where the swapped layout misses a limit.
 report_design_state kit_swapped
 set file [open $::report_dir/kit_swapped_electrical.rpt]
 set electrical [regexp -all {VIOLATED} [read $file]]
@@ -103,9 +102,11 @@ close $file
 set slow_leaves [dict size [slow_clock_leaves [expr {[env_or CLOCK_PIN_SLEW_PS 80] * 1e-12}]]]
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical > 0 || $slow_leaves > 0} {
   upsize_slow_leaves
+  # The swaps ran outside the resizer, so the SPEF is read again before it starts (EST-0104).
+  annotate_corners $::env(INPUT_SPEF)
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin [env_or SETUP_MARGIN 5] -repair_tns 100 -max_utilization 85 \
-    -sequence [env_or SETUP_MOVES vt_swap,swap] -skip_last_gasp
+    -sequence [env_or SETUP_MOVES vt_swap] -skip_last_gasp
   repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10] -max_buffer_percent 10 -max_utilization 85
   eco_legalize $snapshot
 } else {

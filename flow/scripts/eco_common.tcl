@@ -3,6 +3,10 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 # Annotate both corners from a SPEF written by flow/scripts/extract.tcl
+# The resizer stops with EST-0104 (inconsistent parasitics state) while a net edited outside it, for
+# example by replace_cell, still waits for a new estimate, so call this again after such edits. The
+# source stays at placement, because repair_design on detailed_routing builds its buffer trees from
+# global routes and stops on a routed layout (RSZ-0074). repair_timing selects detailed_routing itself.
 proc annotate_corners {spef} {
   if {![file exists $spef]} {
     stage_error "parasitics $spef not found"
@@ -11,9 +15,6 @@ proc annotate_corners {spef} {
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
-  # Mark the parasitics as extracted, as extract_parasitics does. The resizer still stops on them
-  # (EST-0104), so the routed stages call it only where a limit is missed.
-  est::set_parasitics_src detailed_routing
   progress "parasitics read from $spef"
 }
 
