@@ -20,7 +20,11 @@ TARGETS_OPTIONS ?=
 VIEWS_SET ?= $(CHECKS_ROOT)/build/views
 VIEWS_OPTIONS ?=
 
-.PHONY: xcheck scan-sim targets views-check
+# hold buffers on scan inputs of a finished netlist; at most 1,000 from release 1.1 on
+HOLD_NETLIST ?= $(CHECKS_ROOT)/build/final/bottrop_clu.v
+HOLD_BUFFERS_MAX ?= 1000
+
+.PHONY: xcheck scan-sim targets views-check hold-buffers
 
 xcheck:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/xcheck.py $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck
@@ -35,3 +39,6 @@ targets:
 views-check:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(VIEWS_SET) --floorplan $(TARGETS_FLOORPLAN) \
 	  --work $(CHECKS_DIR)/views $(VIEWS_OPTIONS)
+
+hold-buffers:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/count_hold_buffers.py $(HOLD_NETLIST) --max $(HOLD_BUFFERS_MAX)
