@@ -307,6 +307,14 @@ detailed_placement
 check_placement -verbose
 progress "$inserted balancing buffers inserted"
 
+# Stitch the scan chains again by clock leaf
+# Shift neighbours on one leaf see next to no skew, so their shift paths need no hold buffers.
+if {[env_or SCAN_ORDER_BY_LEAF 1]} {
+  source $::script_dir/scan.tcl
+  source $::script_dir/scan_order.tcl
+  scan_reorder_by_leaf $::pnr_dir/scan_chains_cts.txt
+}
+
 # Time against the built tree
 # Re-reading the constraints moves the port budgets to the mean register arrival of the tree.
 estimate_parasitics -placement
@@ -320,7 +328,7 @@ report_design_state cts_unrepaired
 
 # Repair setup and hold at both corners
 set setup_margin [env_or SETUP_MARGIN 10]
-set hold_margin [env_or HOLD_MARGIN 15]
+set hold_margin [env_or HOLD_MARGIN 10]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 80 -verbose

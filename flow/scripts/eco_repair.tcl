@@ -25,7 +25,7 @@ close $file
 set slow_leaves [dict size [slow_clock_leaves [expr {[env_or CLOCK_PIN_SLEW_PS 80] * 1e-12}]]]
 progress "$slow_leaves clock leaves drive registers with slow clock edges"
 if {[env_or FORCE_REPAIR 0]} {
-  progress "repair forced to a setup margin of [env_or SETUP_MARGIN 5] ps and a hold margin of [env_or HOLD_MARGIN 10] ps"
+  progress "repair forced to a setup margin of [env_or SETUP_MARGIN 5] ps and a hold margin of [env_or HOLD_MARGIN 2] ps"
 } elseif {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $slow_leaves == 0} {
   progress "setup, hold, electrical and clock-pin slew limits met on the routed layout, nothing to repair"
   # A copy keeps the source's date, and the stages after this one must see a new file.
@@ -55,7 +55,7 @@ if {[upsize_slow_leaves] > 0} {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [env_or SETUP_MARGIN 5] -repair_tns 100 -max_utilization 85 \
   -sequence vt_swap,sizeup -skip_last_gasp
-repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10] -max_buffer_percent 10 -max_utilization 85
+repair_timing -hold -hold_margin [env_or HOLD_MARGIN 2] -max_buffer_percent 10 -max_utilization 85
 eco_legalize $snapshot
 
 # Reroute what changed

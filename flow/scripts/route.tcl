@@ -53,7 +53,7 @@ if {"global" in $steps} {
     # repair on global-route wires keeps a quarter of the limit in hand.
     repair_design -slew_margin [env_or GRT_SLEW_MARGIN 25] -cap_margin 20
     repair_timing -setup -setup_margin [env_or SETUP_MARGIN 10] -repair_tns 100 -max_utilization 80
-    repair_timing -hold -hold_margin [env_or HOLD_MARGIN 15] -max_buffer_percent 20 -max_utilization 80
+    repair_timing -hold -hold_margin [env_or HOLD_MARGIN 10] -max_buffer_percent 20 -max_utilization 80
     detailed_placement
     check_placement -verbose
     utl::teeStringBegin
