@@ -16,7 +16,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 include flow/synth.mk
 include flow/checks.mk
 
-.PHONY: all bench mutants coverage model-test netlist floorplan pdn place cts grt route eco finish views \
+.PHONY: all bench mutants coverage model-test netlist floorplan pdn place cts grt route eco recover finish views \
         kit-update eco-kit eco-close eco-finish eco-views signoff signoff-frozen signoff-eco early check-floorplan picture \
         ci clean FORCE
 
@@ -39,9 +39,10 @@ $(eval $(call content_stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk fl
 $(eval $(call content_stamp,floorplan,flow/scripts/floorplan.tcl flow/scripts/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,pdn,flow/scripts/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,place,flow/scripts/place.tcl flow/scripts/scan.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,cts,flow/scripts/cts.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,cts,flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(BACK_COMMON)))
 $(eval $(call content_stamp,route,flow/scripts/route.tcl $(BACK_COMMON)))
 $(eval $(call content_stamp,eco,flow/scripts/eco_repair.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(BACK_COMMON)))
+$(eval $(call content_stamp,recover,flow/scripts/recover.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl $(BACK_COMMON)))
 $(eval $(call content_stamp,finish,flow/scripts/finish.tcl $(BACK_COMMON)))
 
 # synthesis
@@ -59,6 +60,7 @@ cts: $(PNR_DIR)/4_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_route_eco.odb
+recover: $(PNR_DIR)/5_route_recover.odb
 finish: $(FINAL_DIR)/bottrop_clu.odb
 
 $(PNR_DIR)/2_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha
@@ -87,8 +89,14 @@ $(PNR_DIR)/5_route.spef: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sha
 $(PNR_DIR)/5_route_eco.odb: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef $(STAMPS)/eco.sha
 	INPUT_SPEF=$(PNR_DIR)/5_route.spef $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(PNR_DIR)/eco.log; exit $${PIPESTATUS[0]}
 
-# The repair stage passes a routed layout that meets its limits through unchanged.
-FINISH_INPUT ?= $(PNR_DIR)/5_route_eco.odb
+$(PNR_DIR)/5_route_eco.spef: $(PNR_DIR)/5_route_eco.odb $(STAMPS)/recover.sha
+	INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(PNR_DIR)/extract_eco.log; exit $${PIPESTATUS[0]}
+
+# Cells with slack to spare take a slower threshold flavour of the same footprint, so no wire changes.
+$(PNR_DIR)/5_route_recover.odb: $(PNR_DIR)/5_route_eco.odb $(PNR_DIR)/5_route_eco.spef $(STAMPS)/recover.sha
+	INPUT_SPEF=$(PNR_DIR)/5_route_eco.spef $(OPENROAD) flow/scripts/recover.tcl 2>&1 | tee $(PNR_DIR)/recover.log; exit $${PIPESTATUS[0]}
+
+FINISH_INPUT ?= $(PNR_DIR)/5_route_recover.odb
 
 $(FINAL_DIR)/bottrop_clu.odb: $(FINISH_INPUT) $(STAMPS)/finish.sha
 	INPUT_DB=$(FINISH_INPUT) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(PNR_DIR)/finish.log; exit $${PIPESTATUS[0]}
@@ -172,6 +180,7 @@ signoff-frozen: finish views
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_DIR)/bottrop_clu.v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(FINAL_DIR)/bottrop_clu.odb || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
@@ -181,6 +190,7 @@ signoff-eco: eco-finish eco-views
 	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(ECO_FINAL)/bottrop_clu.odb CHECKS_DIR=$(BUILD)/checks_eco || status=1; \
 	$(MAKE) --no-print-directory targets TARGETS_DESIGN=$(ECO_FINAL)/bottrop_clu.odb TARGETS_OPTIONS=--eco \
 	  TARGETS_BENCH_LOGS='$(BUILD)/signoff/bottrop_clu_eco/bench/run.test=*.log' || status=1; \
+	$(MAKE) --no-print-directory hold-buffers HOLD_NETLIST=$(ECO_FINAL)/bottrop_clu.v || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_SET=$(ECO_DIR)/views CHECKS_DIR=$(BUILD)/checks_eco \
 	  VIEWS_OPTIONS='--kit-liberty $(KIT_DIR)/lib' || status=1; \
 	exit $$status
