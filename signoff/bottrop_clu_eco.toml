@@ -35,3 +35,8 @@ role = "fast"
 rc = "min"
 lib = ["build/kit_update/lib/asap7sc7p5t_*_FF_*.lib"]
 rcx = "build/kit_update/rcx_patterns.rules"
+
+# Logic power, recorded beside the frozen block's
+[[goal]]
+figure = "logic_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
