@@ -154,7 +154,8 @@ Scan
 
 The block has 16 scan chains. Chains 0 to 14 are on ``clk`` and chain 15 is on ``pclk``. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``. No chain crosses a clock domain, and none contains a
-lockup latch.
+lockup latch. The order of the flip-flops on each chain is that of the netlist in the view set;
+the tree stage writes it to ``build/pnr/scan_chains_cts.txt``.
 
 .. list-table:: Modes
    :header-rows: 1

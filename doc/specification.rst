@@ -418,9 +418,11 @@ Test
 ====
 
 The block has full scan with muxed-D scan flip-flops (``SDFH`` cells). A project script swaps them
-in and stitches them by location into 16 chains. Each chain stays within one clock domain and
-needs no lockup latch. Fifteen chains of about equal length are on ``clk``, and one holds the
-``pclk`` flip-flops.
+in and stitches them by location into 16 chains. Once the clock tree is built, the chains are
+stitched again in the same number and length, so that shift neighbours hang on the same clock leaf
+wherever possible and their shift paths need no hold buffers. Each chain stays within one clock
+domain and needs no lockup latch. Fifteen chains of about equal length are on ``clk``, and one
+holds the ``pclk`` flip-flops.
 
 ``scan_en`` selects the scan path and ``test_mode`` holds the block safe for test. With
 ``test_mode`` high all clock gates are open and both SRAMs of each lane are disabled (no read, no
