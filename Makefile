@@ -17,7 +17,7 @@ include flow/synth.mk
 include flow/checks.mk
 
 .PHONY: all bench mutants coverage model-test netlist floorplan pdn place cts grt route eco recover finish views \
-        kit-update eco-kit eco-close eco-finish eco-views signoff signoff-frozen signoff-eco early check-floorplan picture \
+        kit-update eco-kit eco-close eco-finish eco-views signoff signoff-frozen signoff-eco early check-floorplan check-scan-order picture \
         ci clean FORCE
 
 all: finish
@@ -168,6 +168,10 @@ early: $(PNR_DIR)/4_place.odb
 check-floorplan: $(PNR_DIR)/4_place.odb
 	PNR_DB=$(PNR_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# the same on the tree stage's database, whose scan chains are stitched again by clock leaf
+check-scan-order: $(PNR_DIR)/4_cts.odb
+	PNR_DB=$(PNR_DIR)/4_cts.odb $(OPENROAD) scripts/check_floorplan.tcl
+
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
 
@@ -179,6 +183,7 @@ signoff-frozen: finish views
 	signoff run $(CONFIG) --out $(BUILD)/signoff/bottrop_clu $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL_DIR)/bottrop_clu.v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DESIGN=$(FINAL_DIR)/bottrop_clu.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan-order || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
