@@ -113,7 +113,8 @@ report, a review or a failing test, and CI runs coverage with the bench and muta
 | `make ci` | the checks run on every landing: model tests, `signoff` lock, design, bench, coverage and mutants beside synthesis and floorplan to global placement, then the early check, the floorplan and scan targets, the reset X check, the abstract writer and LEF read-back on the placed block, and each own check on a bad input |
 | `make bench` | `signoff` lock, design and bench on the RTL |
 | `make netlist` | ORFS synthesis into `build/synth` (`LANES` 5 to 7) |
-| `make floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the layout stages, one database each under `build/pnr` |
+| `make floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `recover`, `finish` | the layout stages, one database each under `build/pnr`; `eco` repairs the routed layout on its extracted wires where a limit is missed, and `recover` gives cells with slack to spare a slower threshold flavour of the same footprint |
+| `make check-scan-order`, `hold-buffers` | the floorplan and scan targets on the tree stage's database, whose chains are stitched again by clock leaf, and the count of hold buffers on scan inputs in the finished netlist (at most 1,000) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen block in `build/views` |
 | `make views-check` | the read-back of a view set (`VIEWS_SET`, default `build/views`): LEF, both Liberty models, netlist link and GDS |
 | `make kit-update`, `eco-kit`, `eco-finish`, `eco-views` | the updated kit in `build/kit_update`, the ECO on the frozen layout, and its views in `build/eco/views` |
