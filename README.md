@@ -46,6 +46,27 @@ figures below are that run's. They equal those of the earlier sign-offs of the f
 | kit update | no banned instance, outline, pins and SRAM placement kept | not applicable | 0 banned instances; ports, logic, placement, pins, pin order and outline kept |
 | hand-off views | read back as chip integration reads them | 13 of 13 items; the reserved M7 tracks and the supply straps free in the LEF | 13 of 13 items |
 
+## Release 1.1, in progress
+
+Release 1.1 recovers power and area on the same RTL, outline, pins and SRAM placement. The tree
+stage stitches the scan chains again by clock leaf and repairs hold to a 10 ps margin, measured
+against the extracted layout, a routed stage gives cells with slack to spare a slower threshold
+flavour, and the routed repair stage can now repair on extracted parasitics
+(`runs/recovery_1_1.rst`). Its targets are sign-off goals in `signoff/bottrop_clu.toml` and the
+hold-buffer count of `make hold-buffers`.
+
+| figure | release 1.0 | release 1.1 target | release 1.1 flow, this pass |
+|---|---|---|---|
+| hold buffers on scan inputs | 8,534 hold buffers at the tree stage | at most 1,000 | 469 after global route |
+| placed standard cells | 76,827 | at most 70,000 | 70,470 after global route |
+| standard-cell area | 10,840.9 um2 | at most 10,400 um2 | 10,377.3 um2 after global route |
+| logic power | 23.86 mW | at most 23.1 mW | not yet signed off |
+| setup and hold | +7.1 / +5.8 ps | met | +9.1 / +2.2 ps on the routed layout (flow extraction) |
+
+Open at this commit: the frozen block of the release 1.1 flow has been routed but not yet signed
+off, the kit update has not been taken on it, and no release run has been made. Release 1.0 stays
+the released layout.
+
 ## Release 1.0
 
 Release 1.0 is commit 3e8720d. Later commits change only documents and run records. The release
