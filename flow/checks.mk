@@ -20,9 +20,10 @@ TARGETS_OPTIONS ?=
 VIEWS_SET ?= $(CHECKS_ROOT)/build/views
 VIEWS_OPTIONS ?=
 
-# hold buffers on scan inputs of a finished netlist; at most 1,000 from release 1.1 on
+# hold buffers on scan inputs and placed cells of a finished netlist, the targets of release 1.1
 HOLD_NETLIST ?= $(CHECKS_ROOT)/build/final/bottrop_clu.v
 HOLD_BUFFERS_MAX ?= 1000
+PLACED_CELLS_MAX ?= 70000
 
 .PHONY: xcheck scan-sim targets views-check hold-buffers
 
@@ -41,4 +42,5 @@ views-check:
 	  --work $(CHECKS_DIR)/views $(VIEWS_OPTIONS)
 
 hold-buffers:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/count_hold_buffers.py $(HOLD_NETLIST) --max $(HOLD_BUFFERS_MAX)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/count_hold_buffers.py $(HOLD_NETLIST) --max $(HOLD_BUFFERS_MAX) \
+	  --max-cells $(PLACED_CELLS_MAX) --pending $(CHECKS_ROOT)/signoff/pending

@@ -88,6 +88,7 @@ check_fails reset-x-bad "FAIL" bash -c "sed -E 's/\\(rst_n\\)/(rst_n_cut)/g' $NE
 check_fails abstract-bad "reach into a reserved band" bash -c "openroad -no_init -no_splash -exit tests/cases/damage_abstract.tcl && ABSTRACT_DB=$BAD/abstract_band.odb ABSTRACT_IN=$BAD/abstract_band_bloated.lef ABSTRACT_OUT=$BAD/abstract_band.lef openroad -python -no_init -no_splash -exit flow/scripts/abstract.py"
 check hold-buffers python3 scripts/count_hold_buffers.py tests/cases/hold_buffers_scan.v --max 3
 check_fails hold-buffers-bad "FAIL 3 hold buffers on scan inputs, more than 2" python3 scripts/count_hold_buffers.py tests/cases/hold_buffers_scan.v --max 2
+check_fails placed-cells-bad "FAIL 7 placed cells, more than 5" python3 scripts/count_hold_buffers.py tests/cases/hold_buffers_scan.v --max 3 --max-cells 5
 check_fails hold-margin-bad "unparsed line" python3 scripts/hold_margin.py tests/cases/hold_slack_bad.txt tests/cases/hold_slack_bad.txt
 check_fails views-lef-bad "FAIL lef_m7_bands" python3 scripts/check_views.py --lef tests/cases/abstract_reserved_band.lef --netlist $NETLIST --floorplan $BUILD/pnr/2_floorplan.odb --only lef --work $BAD/views
 

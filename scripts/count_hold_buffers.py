@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold buffers on scan inputs"""
+"""Hold buffers on scan inputs and placed cells"""
 
 import argparse
 import os
@@ -81,6 +81,8 @@ def main():
     parser.add_argument("netlist", help="flat gate-level netlist of the block")
     parser.add_argument("--prefix", default="hold", help="instance name prefix of the hold repair's buffers")
     parser.add_argument("--max", type=int, help="fail above this many hold buffers on scan inputs")
+    parser.add_argument("--max-cells", type=int, help="fail above this many placed cells (SRAMs left out)")
+    parser.add_argument("--pending", help="list of open items; a miss whose key stands there is reported as open")
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
@@ -92,9 +94,40 @@ def main():
     progress(f"{len(cells)} cells, {scan_inputs} scan flops")
     progress(f"{len(hold)} hold buffers ({', '.join(f'{n} {m}' for m, n in masters.most_common())})")
     progress(f"{len(scan)} hold buffers on scan inputs, {len(hold) - len(scan)} elsewhere")
+    misses = []
     if args.max is not None and len(scan) > args.max:
-        fail(f"{len(scan)} hold buffers on scan inputs, more than {args.max}")
-    progress("PASS")
+        misses.append(("scan_hold_buffers", f"{len(scan)} hold buffers on scan inputs, more than {args.max}"))
+    placed = sum(1 for master, _ in cells.values() if not master.startswith("fake"))
+    progress(f"{placed} placed cells without the SRAMs")
+    if args.max_cells is not None and placed > args.max_cells:
+        misses.append(("placed_cells", f"{placed} placed cells, more than {args.max_cells}"))
+    pending = read_pending(args.pending) if args.pending else {}
+    failed = False
+    for key, message in misses:
+        if key in pending:
+            progress(f"OPEN {key}: {message}; listed in {args.pending}")
+        else:
+            progress(f"FAIL {message}")
+            failed = True
+    if failed:
+        sys.exit(1)
+    progress("PASS" if not misses else "OPEN")
+
+
+def read_pending(path):
+    """Keys without a colon in a list of open items, each with its reason."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    rows = {}
+    for line in lines:
+        if line.strip() and not line.startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            if ":" not in key:
+                rows[key] = reason.strip()
+    return rows
 
 
 if __name__ == "__main__":

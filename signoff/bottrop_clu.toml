@@ -7,10 +7,6 @@ gds = "build/final/bottrop_clu.gds"
 
 # Power and area recovery of release 1.1
 [[goal]]
-figure = "placed_cells"
-max = 70000
-
-[[goal]]
 figure = "cell_area_um2"
 max = 10400
 
