@@ -186,6 +186,7 @@ signoff-frozen: finish views
 	$(MAKE) --no-print-directory check-scan-order || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
+	$(MAKE) --no-print-directory logic-power || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 

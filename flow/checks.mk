@@ -25,7 +25,11 @@ HOLD_NETLIST ?= $(CHECKS_ROOT)/build/final/bottrop_clu.v
 HOLD_BUFFERS_MAX ?= 1000
 PLACED_CELLS_MAX ?= 70000
 
-.PHONY: xcheck scan-sim targets views-check hold-buffers
+# logic power of a whole sign-off run against the release 1.1 target
+POWER_REPORT ?= $(CHECKS_ROOT)/build/signoff/bottrop_clu/report.json
+LOGIC_POWER_MAX ?= 23.1
+
+.PHONY: xcheck scan-sim targets views-check hold-buffers logic-power
 
 xcheck:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/xcheck.py $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck
@@ -44,3 +48,7 @@ views-check:
 hold-buffers:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/count_hold_buffers.py $(HOLD_NETLIST) --max $(HOLD_BUFFERS_MAX) \
 	  --max-cells $(PLACED_CELLS_MAX) --pending $(CHECKS_ROOT)/signoff/pending
+
+logic-power:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_logic_power.py $(POWER_REPORT) --max $(LOGIC_POWER_MAX) \
+	  --pending $(CHECKS_ROOT)/signoff/pending

@@ -89,6 +89,7 @@ check_fails abstract-bad "reach into a reserved band" bash -c "openroad -no_init
 check hold-buffers python3 scripts/count_hold_buffers.py tests/cases/hold_buffers_scan.v --max 3
 check_fails hold-buffers-bad "FAIL 3 hold buffers on scan inputs, more than 2" python3 scripts/count_hold_buffers.py tests/cases/hold_buffers_scan.v --max 2
 check_fails placed-cells-bad "FAIL 7 placed cells, more than 5" python3 scripts/count_hold_buffers.py tests/cases/hold_buffers_scan.v --max 3 --max-cells 5
+check_fails logic-power-bad "FAIL logic power 23.900 mW, more than 23.1" python3 scripts/check_logic_power.py tests/cases/signoff_power_over.json --max 23.1
 check_fails hold-margin-bad "unparsed line" python3 scripts/hold_margin.py tests/cases/hold_slack_bad.txt tests/cases/hold_slack_bad.txt
 check_fails views-lef-bad "FAIL lef_m7_bands" python3 scripts/check_views.py --lef tests/cases/abstract_reserved_band.lef --netlist $NETLIST --floorplan $BUILD/pnr/2_floorplan.odb --only lef --work $BAD/views
 

@@ -10,8 +10,8 @@ gds = "build/final/bottrop_clu.gds"
 figure = "cell_area_um2"
 max = 10400
 
-# logic power at the workload's activity, 3 % below release 1.0's 23.86 mW
+# logic power at the workload's activity, recorded; its target of 23.1 mW is checked by
+# scripts/check_logic_power.py
 [[goal]]
 figure = "logic_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 23.1
