@@ -168,3 +168,23 @@ cause and fix.
      - 0 in new rules
      - the same layouts as before, line for line
      - release_1_0.rst
+   * - release 1.1 tree-stage trials
+     - cf4ae14
+     - clock tree and repair on one placement: chains by place or by leaf, margins, tree and port-leaf changes
+     - +10.3 to +10.4
+     - 0
+     - +10.0 or +15.0 (FF)
+     - not routed
+     - not run
+     - 2,058 to 8,534 hold buffers
+     - recovery_1_1.rst
+   * - release 1.1 flow, frozen block
+     - 0c117c0
+     - routed in eight passes, recovery of 6,994 cells, ``signoff run --record``: every check but the logic power goal
+     - +8.8 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0 in new rules
+     - 70,470 cells, 10,377.3 um2, 469 hold buffers on scan inputs, 23.35 mW logic power
+     - recovery_1_1.rst

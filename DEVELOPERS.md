@@ -22,8 +22,8 @@ machine only slightly; CI gives the layout 8 cores and the function checks the r
 ## Times
 
 On this machine with 8 threads, from an empty build folder: synthesis 4 minutes, floorplan to
-placement 15, clock tree 10, global route 10, detailed route about 80, repair, finish and views
-10, and each `signoff run` 20 to 25. The kit update's swaps and reroute take about 90 minutes,
+placement 20, clock tree 13, global route 16, detailed route 80 to 160 (the release 1.1 flow's
+took 160), repair, threshold recovery, finish and views 30, and each `signoff run` 25 to 30. The kit update's swaps and reroute take about 90 minutes,
 and its closing, finish and views 10 more. A whole `make signoff` therefore takes four to five
 hours. A clean-clone CI run takes about 20 minutes, most of it in placement.
 
