@@ -171,6 +171,11 @@ The whole sign-off of the frozen block passed every check but one goal::
     SIGNOFF FAIL bottrop_clu (not signed off): 27 passed; failed: goals; not applicable: frozen,
       antenna, rebuilt, levels, faults, record
 
+The project's own scripts in the same ``make`` passed: the reset X check, the scan shift
+simulation (all 16 chains, 9,554 flops), the floorplan and scan targets on the tree stage's
+database, the target check (SLVT 6.88 %) and the read-back of the views (13 of 13). The hold-buffer
+count found 469 on scan inputs and reported the placed cells as open (70,470 against 70,000).
+
 The goal was the logic power, 23.346 mW against 23.1 mW. It is now recorded without a bound in the
 configuration and checked by ``scripts/check_logic_power.py``, and it stands in
 ``signoff/pending`` with the placed cells. The sign-off was not run again after that change.
