@@ -130,7 +130,8 @@ CI runs `make ci` on a clean clone. The function checks run beside synthesis and
 of their own. A clean-clone run of commit 82dd41d took 1,196 s (20 min) on an otherwise idle
 machine of 15 cores: synthesis 191 s, floorplan to placement 918 s, and the function checks 163 s
 beside synthesis. An earlier one of commit 98433b3, with the release run sharing the machine, took
-1,284 s.
+1,284 s. A clean-clone run of commit c51ac59 passed its 22 checks in 2,464 s with the kit update's
+reroute sharing the machine.
 
 ## RTL freeze
 
