@@ -188,3 +188,23 @@ cause and fix.
      - 0 in new rules
      - 70,470 cells, 10,377.3 um2, 469 hold buffers on scan inputs, 23.35 mW logic power
      - recovery_1_1.rst
+   * - release 1.1 flow, frozen block, second sign-off
+     - stage scripts of 0c117c0
+     - ``make signoff-frozen SIGNOFF_ARGS=--record`` on the same layout: SIGNOFF PASS, 28 checks, own scripts pass
+     - +8.8 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0 in new rules
+     - the same figures as above
+     - recovery_1_1.rst
+   * - release 1.1 kit update
+     - stage scripts of 0c117c0
+     - swaps, repair on the SPEF, reroute in eight passes (3 h 29 min), one closing swap, ``make signoff-eco SIGNOFF_ARGS=--record``: SIGNOFF PASS, 29 checks
+     - +4.0 (sign-off)
+     - 0
+     - +5.9 (FF, sign-off)
+     - 0
+     - 0 in new rules
+     - 70,553 cells, 10,525.4 um2
+     - recovery_1_1.rst

@@ -244,6 +244,107 @@ swapped it found real misses and repaired them before the reroute::
     [INFO RSZ-0051] Resized 19 instances: 0 up, 0 up match, 0 down, 19 VT
     [INFO RSZ-0032] Inserted 69 hold buffers.
 
-Its reroute of 20,610 nets had not ended when this record was written, so the kit update of the
-release 1.1 flow has no sign-off yet. The run was paused for seven minutes while the frozen block's
-sign-off ran beside it, to keep memory below the machine's 48 GB.
+Kit update on the new frozen layout
+-----------------------------------
+
+The kit update ran again by the same scripts on the finished frozen layout of the release 1.1 flow
+(``make eco-finish``, then ``make signoff-eco SIGNOFF_ARGS=--record``, 8 threads). It replaced
+the 79 banned cells' instances in place: 9,554 ``SDFHx1_ASAP7_75t_L`` by ``SDFHx2_ASAP7_75t_L``
+into the free site kept to their right, and 46 SLVT gates by LVT gates of the same footprint. The
+repair above then inserted 14 slew buffers and 69 hold buffers and swapped 19 gates for setup, and
+the wires of 20,610 of the 71,337 routed nets were destroyed and routed again around the kept
+wires.
+
+The router needed eight passes (20,383, 2,435, 1,386, 62, 18, 17, 17 and 0 markers), 3 h 29 min
+of wall time on 8 threads with a peak of 33.5 GB, against seven passes and 1 h 28 min at release
+1.0. Its first pass alone took 57 minutes, against 27 at release 1.0 and 40 for the first pass of
+this flow's whole route. The stage was stopped for 28 minutes before the router started, while
+the frozen block's sign-off ran beside it, so that the two would not exhaust the machine's
+memory; that pause is not in the router's time::
+
+    kit_update: detailed route markers 0, antenna violations on 0 nets, 71420 nets routed
+    kit_update: 0 banned instances left
+    kit_update: kit_end slow setup: worst slack 1.2 ps, total negative slack 0.0 ps
+    kit_update: kit_end fast hold: worst slack 5.9 ps, total negative slack 0.0 ps
+    kit_update: kit_end electrical: 0 slew, capacitance or fanout violations
+
+``eco/kit_close.tcl`` took the worst setup slack from 1.2 ps to its 2 ps margin with one gate::
+
+    kit_close: worst slack 1.2 ps: _077310_ from OA211x2_ASAP7_75t_R to OA211x2_ASAP7_75t_L
+    kit_close: kit_close_end slow setup: worst slack 4.0 ps, total negative slack 0.0 ps
+    kit_close: 1 gates swapped to a faster flavour, no wire changed
+
+The whole sign-off of the kit update (``signoff run signoff/bottrop_clu_eco.toml --record``)
+judged the finished ECO layout with the updated Liberty and extraction rules at SS, TT and FF, and
+its ``[frozen]`` table against the frozen layout::
+
+    SIGNOFF PASS bottrop_clu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen block's sign-off was run again in the same pass, after the goal on the logic power had
+become a recorded figure, on the same layout, and its figures equal those above::
+
+    SIGNOFF PASS bottrop_clu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both drew the same mutants and left the same four survivors (28 of 30 caught, 18 of 20 on control
+logic): the enable of accumulator 5's clock gate held at 1, bit 7 of the saturation counter's
+ceiling, and the test-mode and write terms of two lanes' buffer-RAM write enables held at 1.
+
+The project's own scripts passed after each verdict: the reset X check, the scan shift simulation
+(all 16 chains, 9,554 flops), the target check (SLVT 6.88 % frozen and 6.83 % after the update, no
+banned instance after it, M7 reservation 33.83 %, latency 90 in 11 runs), the floorplan and scan
+targets on the tree stage's database, and the read-back of each view set (``views: 13 passed,
+0 failed`` twice). The hold-buffer count found 469 hold buffers on scan inputs of 2,582 on the
+frozen block and 492 of 2,651 after the update, and reported the placed cells as open (70,470 and
+70,553 against 70,000); the logic power check reported the frozen block's 23.346 mW as open.
+
+.. list-table:: Release 1.0 against release 1.1 after the kit update (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - placed cells
+     - 76,827
+     - 70,553
+   * - cell area (um2)
+     - 10,980.2
+     - 10,525.4
+   * - power, total (mW)
+     - 101.42
+     - 100.91
+   * - clock, sequential, combinational (mW)
+     - not recorded
+     - 5.67, 9.79, 8.45 (23.91)
+   * - insertion delay and skew of ``clk`` (sign-off's ``clock_latency_ns``, ``clock_skew_ns``)
+     - not recorded
+     - 346.2 ps, 51.1 ps
+   * - setup, hold at FF (ps)
+     - +3.3, +1.7
+     - +4.0, +5.9
+   * - port skew (ps)
+     - 28.9
+     - 30.2
+   * - clock-pin slew at TT (ps)
+     - 42.7
+     - 38.7
+   * - static drop
+     - 2.12 %
+     - 2.18 %
+   * - wire length (um)
+     - 548,992
+     - 545,229
+   * - reroute
+     - 1 h 28 min, seven passes
+     - 3 h 29 min, eight passes
+
+
+Times of this flow
+------------------
+
+Measured in this pass on 8 threads: synthesis 4 min, floorplan to placement 24, clock trees 13,
+global route 16, detailed route 2 h 40 min, extraction and routed repair 3, threshold recovery 12,
+finish 6, views 3, the frozen block's ``signoff run`` with the own scripts 45, the kit update
+3 h 53 min of which 3 h 29 min in the router, its closing, finish and views 10, and its
+``signoff run`` with the own scripts 40. Added up, a whole ``make signoff`` from an empty
+build folder takes about nine hours on this machine, longer than at release 1.0 (4 h 19 min),
+almost all of it in the two routes.

@@ -21,11 +21,14 @@ machine only slightly; CI gives the layout 8 cores and the function checks the r
 
 ## Times
 
-On this machine with 8 threads, from an empty build folder: synthesis 4 minutes, floorplan to
-placement 20, clock tree 13, global route 16, detailed route 80 to 160 (the release 1.1 flow's
-took 160), repair, threshold recovery, finish and views 30, and each `signoff run` 25 to 30. The kit update's swaps and reroute take about 90 minutes,
-and its closing, finish and views 10 more. A whole `make signoff` therefore takes four to five
-hours. A clean-clone CI run takes about 20 minutes, most of it in placement.
+On this machine with 8 threads, from an empty build folder, as measured for the release 1.1
+layouts: synthesis 4 minutes, floorplan to placement 24, clock tree 13, global route 16, detailed
+route 2 h 40 min, extraction, repair, threshold recovery, finish and views 25, and each
+`signoff run` with the own scripts 35 to 45. The kit update's swaps and reroute took 3 h 53 min
+(3 h 29 min in the router), and its closing, finish and views 10 more. A whole `make signoff`
+therefore takes about nine hours, more than one working session; at release 1.0 it took 4 h 19 min
+(the routes then took 1 h 22 min and 1 h 28 min). A clean-clone CI run takes 20 to 40 minutes,
+most of it in placement.
 
 ## Release run
 
