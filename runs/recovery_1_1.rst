@@ -350,7 +350,7 @@ build folder takes about nine hours on this machine, longer than at release 1.0 
 almost all of it in the two routes.
 
 A trial of the detailed route alone on the global-route database of this flow, from a copy of the
-scripts whose cap of 8 threads was lifted, ran on 14 threads, beside only the last own scripts of the kit update's sign-off. Its
-first pass ended with the same 20,385 markers as the 8-thread route, in 25 min 43 s against
-40 min 39 s, 0.63 times the time. Whether the route at 14 threads ends in the same layout was not
-known when this record was written; the trial was still running.
+scripts whose cap of 8 threads was lifted, ran on 14 threads, beside only the last own scripts of
+the kit update's sign-off. Its first pass ended with the same 20,385 markers as the 8-thread route,
+in 25 min 43 s against 40 min 39 s, 0.63 times the time. Whether the route at 14 threads ends in
+the same layout was not known when this record was written; the trial was still running.
