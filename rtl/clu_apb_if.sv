@@ -62,6 +62,14 @@ module clu_apb_if (
     request_data <= apb_pwdata;
   end
 
+  // The core takes the held request while its copy of the request is high, which lags the request
+  // by at most three clk cycles, less than a pclk period. So the held request must not change at
+  // any pclk edge that samples the request high, in function mode (test mode opens the gate).
+  request_held: assert property (
+    @(posedge pclk) disable iff (test_mode)
+      request |=> $stable({request_address, request_write, request_data})
+  ) else $error("held request changed while the core could still take it");
+
   // run the four-phase handshake
   always_ff @(posedge pclk) begin
     if (prst) begin

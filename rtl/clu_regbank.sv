@@ -103,7 +103,9 @@ module clu_regbank #(
     .q   (request_sync)
   );
 
-  // A request still high when the core leaves reset is stale and is answered with an error.
+  // A request still high when the core leaves reset is stale: the core does not act on it and
+  // leaves the held response as it is, and the APB side ends it with an error when its copy of
+  // core_ready falls.
   assign capture = (state == IDLE) && request_sync && core_ready;
 
   clu_clock_gate request_gate (
@@ -155,10 +157,6 @@ module clu_regbank #(
       IDLE: begin
         if (capture) begin
           state_next = EXECUTE;
-        end
-        else if (request_sync) begin
-          respond = 1'b1;
-          respond_error = 1'b1;
         end
       end
 
@@ -297,7 +295,9 @@ module clu_regbank #(
     end
   end
 
-  // hold the response, kept through a core reset
+  // Hold the response, kept through a core reset. It is loaded only with the answer to a captured
+  // request, which needs core_ready, so it stays as acknowledged until the APB side has dropped the
+  // request of that access.
   clu_clock_gate response_gate (
     .clk         (clk),
     .enable      (respond),
@@ -309,6 +309,25 @@ module clu_regbank #(
     response_data <= respond_error ? 32'd0 : respond_data;
     response_error <= respond_error;
   end
+
+  // For the assertion alone: high from a load of the held response until the core samples the
+  // request low. It has no reset, so that it spans a core reset, and drives no logic.
+  logic response_live;
+
+  always_ff @(posedge clk) begin
+    if (respond)
+      response_live <= 1'b1;
+    else if (!request_sync)
+      response_live <= 1'b0;
+  end
+
+  // The APB side takes the held response while the request of its access is high, so the response
+  // must not change at any clk edge that samples both the request and an earlier load. In test mode
+  // the clock gates are open and the words follow the clock, so the rule holds in function mode.
+  response_held: assert property (
+    @(posedge clk) disable iff (test_mode)
+      (response_live && request_sync) |=> $stable({response_data, response_error})
+  ) else $error("held response changed while the APB side could still take it");
 
   // configuration
   clu_clock_gate config_gate (
