@@ -183,7 +183,7 @@ proc eco_reroute {touched label} {
     -congestion_report_file $::report_dir/${label}_congestion.rpt
 
   set drc_report $::report_dir/${label}_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  detailed_route_pinned -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set antenna_nets [check_antennas -report_file $::report_dir/${label}_antenna.rpt]
   set markers 0
   if {[file exists $drc_report]} {

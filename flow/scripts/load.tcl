@@ -28,7 +28,16 @@ file mkdir $::pnr_dir $::report_dir
 # Pin the thread count so that runs repeat and the machine stays shared.
 set ::threads [expr {min([env_or THREADS $::pnr(threads)], 8)}]
 set_thread_count $::threads
-progress "threads $::threads, output $::pnr_dir"
+set ::route_threads [expr {min([env_or ROUTE_THREADS $::pnr(route_threads)], 14)}]
+progress "threads $::threads ($::route_threads in detailed routing), output $::pnr_dir"
+
+# Run the detailed router on its own pinned thread count.
+proc detailed_route_pinned {args} {
+  set_thread_count $::route_threads
+  set status [catch {detailed_route {*}$args} result options]
+  set_thread_count $::threads
+  return -options $options $result
+}
 
 # read the kit
 proc read_kit_lefs {} {

@@ -87,9 +87,9 @@ if {"detail" in $steps} {
   }
 
   # Route in detail
-  # The thread count is pinned by the session set-up, since the router's result depends on it.
+  # The thread count is pinned by the session set-up, since the router's result may depend on it.
   set drc_report $::report_dir/route_drc.rpt
-  detailed_route \
+  detailed_route_pinned \
     -output_drc $drc_report \
     -output_maze $::report_dir/route_maze.log \
     -droute_end_iter 64 \
@@ -110,7 +110,7 @@ if {"detail" in $steps} {
   set rounds 0
   while {$antenna_nets > 0 && [llength $diodes] && $rounds < 3} {
     repair_antennas [lindex $diodes 0] -iterations 5
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route_pinned -output_drc $drc_report -verbose 1
     set antenna_nets [check_antennas -report_file $::report_dir/antenna.rpt]
     incr rounds
   }

@@ -44,3 +44,6 @@ set ::pnr(scan_enable)      scan_en
 set ::pnr(async_ports)      {rst_n presetn}
 
 set ::pnr(threads)          8
+# The detailed router alone runs on more threads: it takes most of the run, and nothing else
+# of the flow runs beside it.
+set ::pnr(route_threads)    12
