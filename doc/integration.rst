@@ -184,6 +184,11 @@ the tree stage writes it to ``build/pnr/scan_chains_cts.txt``.
 themselves. In shift all clock gates are open and the memories are disabled. The memories are not
 covered by scan.
 
+Whatever the scan left in the registers acts when ``test_mode`` falls, and a geometry-window write
+left in flight then reaches the RAM. To leave shift, set ``scan_en`` to 0, hold ``rst_n`` and
+``presetn`` low for at least 3 cycles of their clocks, and drop ``test_mode`` before you release
+them.
+
 
 Hand-off views
 ==============

@@ -365,7 +365,7 @@ A write of any value clears a counter. Counters saturate at 0xFFFF. ``PARITY_ERR
 ``SATURATIONS`` up to 2 and the others 1. Each event is counted at a set point in the processing
 of its crossing, which the specification leaves open. For exact counts of a set of
 crossings, clear the counters before the first of them reaches the ports and read them at least
-100 cycles after the last has left.
+100 cycles after the window of the last has ended.
 
 ``THRESHOLD`` and ``LANE_ENABLE`` are sampled in cycle 1 of each crossing, and the crossing keeps
 these values to its end. A core reset restores all reset values above, clears the index and held
@@ -437,9 +437,9 @@ Where requests meet
      - The clear wins and the event is lost. The counter reads 0 afterwards.
    * - ``THRESHOLD``, ``LANE_ENABLE``
      - write during traffic
-     - A write whose response came before cycle 0 of crossing N applies to N. A write whose setup
-       phase came after cycle 1 of N applies from N+1 or later. Between these either outcome is
-       possible, and a write cannot split a crossing.
+     - A write that has ended (``apb_pready`` sampled high) before cycle 0 of crossing N applies to
+       N. A write whose setup phase begins after cycle 1 of N applies from N+1 or later. Between
+       these either outcome is possible, and a write cannot split a crossing.
    * - ``LANE_ENABLE`` and the window
      - enable write and geometry access
      - The bus serialises them, and the window checks the enable bit in force when the core
@@ -468,8 +468,8 @@ What the ports show around a reset
 
 While the core is in reset, ``cluster_valid``, ``cluster_first`` and ``cluster_word`` are 0, and
 all crossings in flight are dropped without a window. APB accesses to the core end with
-``apb_pslverr``, at once when the reset has lasted long enough for the APB side to see it, and
-otherwise as soon as the core leaves reset. While the APB side is in reset, ``apb_pready``,
+``apb_pslverr`` as soon as the APB side sees the ready flag of the core low, which it stays for at
+least 24 ``clk`` cycles after the reset. While the APB side is in reset, ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are 0, the slave takes no access, and the lanes and the cluster
 bus go on unchanged.
 

@@ -354,14 +354,20 @@ and the index and held halves of the geometry window. All crossings in flight ar
 no window. The contents of the geometry RAMs survive, as does the read data held on the APB side.
 
 During the reset the cluster outputs are 0, and APB accesses to the core end with ``apb_pslverr``.
-A request still pending when the reset ends is treated as stale. The core answers it with an error
-and no effect, and acts on requests again only after it has seen the request line low. The ready
-flag of the core stays low for 24 ``clk`` cycles after the internal reset ends. This lets the APB
-side see even a one-cycle reset and refuse an access that it had taken but not yet passed on. A
-reset of any length that the core samples, down to one ``clk`` cycle and so shorter than a ``pclk``
-period, therefore ends a pending access with an error. The APB side drops its request on that
-error, and the core waits for the request to be low before it sets its ready flag again, so
-neither side can wait for the other. The APB domain keeps running throughout.
+A request still pending when the reset ends is stale. The core does not act on it, and acts on
+requests again only after it has seen the request line low. The ready flag of the core is low
+during the reset and stays low for 24 ``clk`` cycles after the internal reset ends, and until the
+request is low. This lets the APB side see even a one-cycle reset. It then ends the pending access
+with an error and drops its request, also when it had taken the access but not yet passed it on.
+A reset of any length that the core samples, down to one ``clk`` cycle and so shorter than a
+``pclk`` period, therefore ends a pending access with an error, unless the APB side had already
+taken the core's acknowledged response. Neither side can wait for the other, and the APB domain
+keeps running throughout.
+
+The held response is loaded only with the answer to a request that the core has taken, which
+needs the ready flag. It therefore stays as the core last loaded it until the APB side has dropped
+the request of that access, and a core reset never changes it while the APB side can still take
+it.
 
 APB reset alone
 ---------------
@@ -396,11 +402,12 @@ When the ports accept traffic again
    * - ``apb_*`` after ``presetn``
      - an access is served when its setup phase is sampled at or after the third rising ``pclk``
        edge that samples ``presetn`` high. It waits while the core finishes an access that it saw
-       before the reset.
+       before the reset. It still ends within 16 ``pclk`` cycles of its setup phase.
 
 A reset input that changes close to a clock edge may be seen one edge later. The outputs take
 their reset values at the third rising edge, counted from the first one that samples the reset
-input low, so a reset that is sampled low only once still takes effect.
+input low, so a reset that is sampled low only once still takes effect. Until then they go on as
+before, so a window in progress is cut at that edge.
 
 Clock-domain crossings
 ----------------------
@@ -412,6 +419,11 @@ qualifier that enables their capture is up. Each path between the domains is con
 ``set_max_delay -ignore_clock_latency`` of 0.998 ns and ``set_false_path -hold``, not by a clock
 group. A limit of one core period ensures that each bit of a held word has settled well before
 the synchronised qualifier can enable its capture.
+
+Two assertions in the RTL check the held words in every bench run. The held request must not
+change at a ``pclk`` edge that samples the request high, and the held response must not change at
+a ``clk`` edge that samples the synchronised request high after a load of the response, across a
+core reset too. Both are off while ``test_mode`` is high, since the clock gates are then open.
 
 
 Test
@@ -442,8 +454,9 @@ comes nearest the estimate of 50,000. Five lanes came nearest with 61,325 logic 
 function was cut to close the gap.
 
 The trial RTL still had 27-bit accumulators and the output clamp at all lane counts. At five lanes
-the built RTL has 26-bit accumulators and no clamp, and its count should be somewhat lower. That
-count is not yet recorded.
+the built RTL has 26-bit accumulators and no clamp. Its synthesis gives 61,033 logic cells,
+counted as in the trial, in the layout run of the run record "Held response through a core
+reset".
 
 The RTL derives each dependent size from ``LANES``.
 
