@@ -77,6 +77,9 @@
       "tests/cases/geometry_window_apb.hex",
       "tests/cases/geometry_window_expected.hex",
       "tests/cases/geometry_window_stimulus.hex",
+      "tests/cases/response_hold_apb.hex",
+      "tests/cases/response_hold_expected.hex",
+      "tests/cases/response_hold_stimulus.hex",
       "tests/cases/seed_sequence_apb.hex",
       "tests/cases/seed_sequence_expected.hex",
       "tests/cases/seed_sequence_stimulus.hex",
@@ -100,7 +103,8 @@
       "+test=apb_reset",
       "+test=short_reset",
       "+test=geometry_reset",
-      "+test=first_window"
+      "+test=first_window",
+      "+test=response_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1467,8 +1467,35 @@ def first_window():
     return run
 
 
+def response_hold():
+    run = Run("response_hold", 1212)
+    random_table(run, 8)
+    draw = random_traffic(run, words_per_lane=(4, 8), hot_count=(3, 6))
+
+    # Start the resets from just before the acknowledge, about 13 ns after the setup edge, to just
+    # after the APB side takes the response, about 27 ns later
+    trials = [(delay, cycles) for cycles in (1, 3, 30) for delay in range(10000, 47000, 1000)]
+    values = [run.rng.randrange(1, THRESHOLD_RESET) for _ in trials]
+    barrier = quiet_start(run)
+
+    # A read ends with an error or with the value written before it, never a mix, and a write ends with
+    # an error or normally. The reset undoes the write in any case, so the read after it finds the reset value.
+    run.note("reset after ack")
+    for (delay, cycles), value in zip(trials, values):
+        run.write(THRESHOLD, value)
+        run.short_reset(OP_SHORT_RESET_READ, THRESHOLD, delay_ps=delay, cycles=cycles)
+        run.recover()
+        run.read(THRESHOLD)
+        run.short_reset(OP_SHORT_RESET_WRITE, THRESHOLD, value, delay_ps=delay, cycles=cycles)
+        run.recover()
+        run.read(THRESHOLD)
+
+    quiet_end(run, barrier, draw)
+    return run
+
+
 RUNS = [workload, seed_sequence, cell_cases, geometry_window, frame_timer, config_switch, core_reset, apb_reset,
-        short_reset, geometry_reset, first_window]
+        short_reset, geometry_reset, first_window, response_hold]
 
 
 def main():
