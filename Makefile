@@ -86,8 +86,15 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb $(STAMPS)/route.sha
 $(PNR_DIR)/5_route.spef: $(PNR_DIR)/5_route.odb $(STAMPS)/eco.sha
 	INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(PNR_DIR)/extract.log; exit $${PIPESTATUS[0]}
 
+# An ECO stage that exits with status 3 noted pins without access point, and is run again.
+define eco_attempts
+rm -f $(1)/reports/$(2)_no_access.txt; : > $(1)/$(3); \
+for attempt in 1 2 3 4; do $(4) 2>&1 | tee -a $(1)/$(3); status=$${PIPESTATUS[0]}; \
+  [ $$status -eq 3 ] || break; done; exit $$status
+endef
+
 $(PNR_DIR)/5_route_eco.odb: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef $(STAMPS)/eco.sha
-	INPUT_SPEF=$(PNR_DIR)/5_route.spef $(OPENROAD) flow/scripts/eco_repair.tcl 2>&1 | tee $(PNR_DIR)/eco.log; exit $${PIPESTATUS[0]}
+	$(call eco_attempts,$(PNR_DIR),eco,eco.log,INPUT_SPEF=$(PNR_DIR)/5_route.spef $(OPENROAD) flow/scripts/eco_repair.tcl)
 
 $(PNR_DIR)/5_route_eco.spef: $(PNR_DIR)/5_route_eco.odb $(STAMPS)/recover.sha
 	INPUT_DB=$< OUTPUT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(PNR_DIR)/extract_eco.log; exit $${PIPESTATUS[0]}
@@ -133,7 +140,7 @@ $(ECO_DIR)/pnr/frozen.spef: $(FINAL_DIR)/bottrop_clu.odb $(KIT_DIR)/banned_cells
 	$(KIT_ENV) INPUT_DB=$(FINAL_DIR)/bottrop_clu.odb OUTPUT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ECO_DIR)/pnr/extract.log; exit $${PIPESTATUS[0]}
 
 $(ECO_DIR)/pnr/kit_update.odb: $(FINAL_DIR)/bottrop_clu.odb $(ECO_DIR)/pnr/frozen.spef $(KIT_DIR)/banned_cells.txt $(STAMPS)/eco_kit.sha
-	$(KIT_ENV) INPUT_DB=$(FINAL_DIR)/bottrop_clu.odb INPUT_SPEF=$(ECO_DIR)/pnr/frozen.spef $(OPENROAD) eco/kit_update.tcl 2>&1 | tee $(ECO_DIR)/pnr/kit_update.log; exit $${PIPESTATUS[0]}
+	$(call eco_attempts,$(ECO_DIR)/pnr,kit,kit_update.log,$(KIT_ENV) INPUT_DB=$(FINAL_DIR)/bottrop_clu.odb INPUT_SPEF=$(ECO_DIR)/pnr/frozen.spef $(OPENROAD) eco/kit_update.tcl)
 
 # The last setup misses are closed by threshold swaps of the same footprint, timed on the routed ECO.
 $(ECO_DIR)/pnr/kit_update.spef: $(ECO_DIR)/pnr/kit_update.odb $(STAMPS)/kit_close.sha

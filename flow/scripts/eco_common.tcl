@@ -165,11 +165,69 @@ proc routed_net_count {} {
   return $count
 }
 
+# Nets of pins that had no access point in an earlier attempt of this stage
+# The router can stop with DRT-1231 on a pin of an untouched net beside an edited cell, which has no
+# access point while that net keeps its wire. The stage then notes the pin and exits with status 3,
+# and the next attempt, in a new session, routes that net again too. A retry in the same session
+# keeps the failed attempt's partial routes and does not converge.
+proc no_access_nets {label} {
+  set block [ord::get_db_block]
+  set nets {}
+  set path $::report_dir/${label}_no_access.txt
+  if {![file exists $path]} {
+    return $nets
+  }
+  set file [open $path]
+  foreach pin [split [string trim [read $file]] \n] {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      close $file
+      stage_error "$path names $pin, which is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  close $file
+  progress "[dict size $nets] nets routed again for pins without access point: [dict keys $nets]"
+  return $nets
+}
+
+proc eco_detailed_route {drc_report label} {
+  set log $::report_dir/${label}_route.log
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route_pinned -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  set file [open $log]
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {![string match "*DRT-1231*" $message] || ![llength $pins]} {
+    error $message
+  }
+  set file [open $::report_dir/${label}_no_access.txt a]
+  foreach {line pin} $pins {
+    puts $file $pin
+  }
+  close $file
+  puts "ERROR $::stage: no access point on [join [dict values $pins]], to be routed again in a new attempt"
+  exit 3
+}
+
 # Reroute the touched nets and keep every other wire
 # The wires of the touched nets are destroyed before the incremental global route ends, so that it
 # routes them again and leaves the guides of the others as they are. The detailed router then keeps
 # every net that still has its wire.
 proc eco_reroute {touched label} {
+  set touched [dict merge $touched [no_access_nets $label]]
   set before [routed_net_count]
   set destroyed 0
   dict for {name net} $touched {
@@ -183,7 +241,7 @@ proc eco_reroute {touched label} {
     -congestion_report_file $::report_dir/${label}_congestion.rpt
 
   set drc_report $::report_dir/${label}_drc.rpt
-  detailed_route_pinned -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  eco_detailed_route $drc_report $label
   set antenna_nets [check_antennas -report_file $::report_dir/${label}_antenna.rpt]
   set markers 0
   if {[file exists $drc_report]} {
