@@ -509,7 +509,7 @@ the flow and sign-off count it:
 The macros are five geometry RAMs of 16.72 x 42 um and five buffer RAMs of 8.36 x 28 um, and the
 macro area is 5 x 16.72 x 42 + 5 x 8.36 x 28 = 4,681.6 um2. The 47 % starting utilisation leaves
 room for the wire-bound crossbar. The standard-cell area below is that of the synthesized netlist
-at five lanes that the placed run in the run records used. The outline is rounded to whole rows
+of the built RTL at five lanes. The outline is rounded to whole rows
 (2.16 um) in height and to 0.432 um in width, so that rows, M4 tracks and the memory pins line up,
 and a margin of 2.16 um is left between die and core.
 
@@ -521,11 +521,11 @@ and a margin of 2.16 um is left between die and core.
      - core area (um2)
      - core (um)
      - die (um)
-   * - 9,019.5
+   * - 8,997.3
      - 4,681.6
-     - 29,158
-     - 217.728 x 133.920
-     - 222.048 x 138.240
+     - 29,100
+     - 217.296 x 133.920
+     - 221.616 x 138.240
 
 Each macro has its signal pins on M4 along its west edge. A geometry RAM is 42 um tall, and three
 of them cannot be stacked in a 135 um core with channels between them. The lanes are therefore

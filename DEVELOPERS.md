@@ -14,21 +14,26 @@ one, to start from nothing.
 
 ## Threads
 
-Every layout stage runs on `THREADS` threads (8 by default and at most 8). Detailed routing and
-the placer give the same layout again only at the same count, so the recorded figures in
-`runs/signoff.csv` hold at 8. Two runs of 8 threads side by side oversubscribe the 15-core
-machine only slightly; CI gives the layout 8 cores and the function checks the rest.
+Every layout stage runs on `THREADS` threads (8 by default and at most 8), and the detailed router
+inside the route stage and the ECO stages on `ROUTE_THREADS` (12 by default and at most 14). The
+placer and the router give the same layout again only at the same counts, so the recorded figures
+in `runs/signoff.csv` hold at 8 and 12. Two runs of 8 threads side by side oversubscribe the
+15-core machine only slightly, and a route of 12 leaves room for little else; CI gives the layout 8
+cores and the function checks the rest.
 
 ## Times
 
-On this machine with 8 threads, from an empty build folder, as measured for the release 1.1
-layouts: synthesis 4 minutes, floorplan to placement 24, clock tree 13, global route 16, detailed
-route 2 h 40 min, extraction, repair, threshold recovery, finish and views 25, and each
-`signoff run` with the own scripts 35 to 45. The kit update's swaps and reroute took 3 h 53 min
-(3 h 29 min in the router), and its closing, finish and views 10 more. A whole `make signoff`
-therefore takes about nine hours, more than one working session; at release 1.0 it took 4 h 19 min
-(the routes then took 1 h 22 min and 1 h 28 min). A clean-clone CI run takes 20 to 40 minutes,
-most of it in placement.
+From an empty build folder, the layout of the frozen block took these times in the run of the
+record "Held response through a core reset": synthesis 3 minutes, floorplan to placement 11, clock
+tree 5, global route 6, detailed route 47 on 12 threads, extraction and the routed repair 48 (two
+attempts, see below), threshold recovery, finish and views 10. The same stages took about twice as
+long on the same kind of machine in an earlier session (detailed route 2 h 40 min on 8 threads), so
+the machine's speed varies between sessions. A clean-clone CI run takes 20 to 40 minutes, most of it
+in placement.
+
+The routed repair and the kit update run their detailed route again in a new session when it stops
+with DRT-1231 (a pin without access point), after noting the pin; each such attempt costs a whole
+ECO route.
 
 ## Release run
 

@@ -7,7 +7,7 @@ seeds, joins every cell to its nearest seed and sends up to 16 clusters of raw s
 at a fixed latency of 90 core cycles. It runs at 1.002 GHz on ASAP7, flat, with 10 SRAMs, and an
 APB slave on its own 100 MHz clock holds the configuration and loads the geometry.
 
-![Routed layout of the frozen block at release 1.1 (finished layout built by the flow of commit 0c117c0, whose stage scripts this commit keeps)](runs/routed_layout_1_1.jpg)
+![Routed layout of the frozen block at release 1.1 (finished layout built by the flow of commit 0c117c0, whose stage scripts this commit keeps)](runs/routed_layout.jpg)
 
 The memory tiles stand along the north and south edges in the west, with the histogram in the band
 between them and the association, accumulators and output bank to the east. The picture shows the
