@@ -208,3 +208,23 @@ cause and fix.
      - 0 in new rules
      - 70,553 cells, 10,525.4 um2
      - recovery_1_1.rst
+   * - held response, frozen block
+     - 9dc709c
+     - laid out again from synthesis, routed repair in two attempts (DRT-1231), recovery of 7,831 cells, ``make signoff-frozen SIGNOFF_ARGS=--record``: SIGNOFF PASS, 28 checks, own scripts pass
+     - +7.0 (sign-off)
+     - 0
+     - +2.6 (FF, sign-off)
+     - 0
+     - 0 in new rules
+     - 70,053 cells, 10,306.4 um2, 484 hold buffers on scan inputs, 23.29 mW logic power
+     - response_hold.rst
+   * - held response, kit update
+     - 9dc709c
+     - swaps, repair on the SPEF, reroute of 20,565 nets in seven passes (48 min), one closing swap, ``make signoff-eco SIGNOFF_ARGS=--record``: SIGNOFF PASS, 29 checks, own scripts pass
+     - +2.7 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0
+     - 0 in new rules
+     - 70,270 cells, 10,463.1 um2, 507 hold buffers on scan inputs, 0 banned instances
+     - response_hold.rst

@@ -24,18 +24,18 @@ bottrop_clu_eco,bench_lanes,5
 bottrop_clu_eco,bench_latency_cycles,90
 bottrop_clu_eco,bench_traffic_end_ns,48929
 bottrop_clu_eco,bench_traffic_start_ns,38950
-bottrop_clu_eco,cell_area_um2,10525.4
-bottrop_clu_eco,core_area_um2,29158.1
-bottrop_clu_eco,die_area_um2,30695.9
+bottrop_clu_eco,cell_area_um2,10463.1
+bottrop_clu_eco,core_area_um2,29100.3
+bottrop_clu_eco,die_area_um2,30636.2
 bottrop_clu_eco,excepted_endpoints,324
 bottrop_clu_eco,exceptions,20
-bottrop_clu_eco,hold_slack_ns,0.00585
+bottrop_clu_eco,hold_slack_ns,0.006407
 bottrop_clu_eco,lane_cells_per_crossing,25
-bottrop_clu_eco,logic_power_mw,23.9112
+bottrop_clu_eco,logic_power_mw,23.8779
 bottrop_clu_eco,max_delays_ns,0.998
 bottrop_clu_eco,period_ns,0.998
-bottrop_clu_eco,power_mw,100.914
-bottrop_clu_eco,setup_slack_ns,0.004034
-bottrop_clu_eco,synth_cells,66914
+bottrop_clu_eco,power_mw,100.862
+bottrop_clu_eco,setup_slack_ns,0.002704
+bottrop_clu_eco,synth_cells,66830
 bottrop_clu_eco,timed_endpoints,40020
-bottrop_clu_eco,wire_length_um,545229
+bottrop_clu_eco,wire_length_um,526963

@@ -26,9 +26,12 @@ cores and the function checks the rest.
 From an empty build folder, the layout of the frozen block took these times in the run of the
 record "Held response through a core reset": synthesis 3 minutes, floorplan to placement 11, clock
 tree 5, global route 6, detailed route 47 on 12 threads, extraction and the routed repair 48 (two
-attempts, see below), threshold recovery, finish and views 10. The same stages took about twice as
-long on the same kind of machine in an earlier session (detailed route 2 h 40 min on 8 threads), so
-the machine's speed varies between sessions. A clean-clone CI run takes 20 to 40 minutes, most of it
+attempts, see below), threshold recovery, finish and views 10. The kit update's swaps, repair and
+reroute then took about 55 minutes (48 in the router, 33.4 GB at its peak), its closing, finish
+and views 9, and each `make signoff-frozen` or `make signoff-eco` with the own scripts about 20.
+A whole `make signoff` should therefore take about four hours at that speed. The same stages took
+about twice as long on the same kind of machine in an earlier session (detailed route 2 h 40 min
+on 8 threads), so the machine's speed varies between sessions. A clean-clone CI run takes 20 to 40 minutes, most of it
 in placement.
 
 The routed repair and the kit update run their detailed route again in a new session when it stops
