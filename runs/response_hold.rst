@@ -138,7 +138,7 @@ attempt ended with no marker after four passes (381, 324, 319, 0).
 The floorplan derives the core width from the synthesized cell area. The area fell by 22 um2 with
 the smaller register bank, and the core came out one width step (0.432 um) narrower than before,
 at 217.296 x 133.920 um (die 221.616 x 138.240 um, 30,636.2 um2, within the 30,700 um2 of the
-limits). Pins keep their edges and order, and the east-edge pins move 0.432 um west. The outline
+limits). The pins stay on their edges and layers, and the east edge lies 0.432 um further west. The outline
 of the kit update follows the frozen block's, as its ``[frozen]`` table requires.
 
 The kit update on the new frozen layout swapped 9,554 scan flip-flops to ``SDFHx2`` and repaired

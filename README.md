@@ -50,8 +50,8 @@ of these layouts, so release 1.0 (commit 3e8720d, below) is still the released l
 
 The outline is one width step (0.432 um) narrower than at release 1.0 and in the layouts before
 the held-response change (222.048 x 138.24 um), because the floorplan derives the core width from
-the synthesized cell area, which fell from 9,019.5 to 8,997.3 um2. Pins keep their edges and
-order; those on the east edge move 0.432 um west. Take the new LEF.
+the synthesized cell area, which fell from 9,019.5 to 8,997.3 um2. The pins stay on their edges
+and layers (view read-back), and the east edge lies 0.432 um further west. Take the new LEF.
 
 ## Since release 1.0
 
